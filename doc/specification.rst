@@ -1,0 +1,357 @@
+Specification
+=============
+
+The slice ``acl_slice`` classifies one IPv4 search key every two cycles of a 1.0625 GHz clock (941 ps) against 1,024 rules, and returns the 64-bit action of the lowest-numbered rule that matches. It is built in ASAP7 as a top level and four identical hardened rule banks (``acl_bank``, instances ``u_bank0`` to ``u_bank3``), with 72 SRAM macros and about 96,000 placed cells. One classification every two cycles gives 531 Mpps, against the 446 Mpps of three 100GbE ports at minimum frame size.
+
+The ports, beat formats, tables, latency and the internal bank interface are given in the document *Interface*, and are not repeated here.
+
+Function
+--------
+
+Search beats and configuration beats share the 128-bit key bus. The two 16-bit L4 ports of a search beat are replaced by 8-bit interval codes, found by binary search in two tables of begin values, as described in "LOP_RE: Range Encoding for Low Power Packet Classification", Section III.A. The addresses, the protocol, the two codes and the port tag form the 90-bit key K, which is broadcast to the four banks.
+
+A bank holds RULES rules (256 in this build) as fifteen 6-bit stride stages. Stage s holds a 64x256 SRAM addressed by chunk s of K, and bit r of the word read is the match of rule r for that chunk value. The match bits are ANDed down a registered pipeline that starts from the bank's rule enables, and a priority encoder picks the lowest-numbered hit. RULES can be set from 192 to 256, because the width of the stage macros caps it. The stage SRAMs stay 256 bits wide, and the bits above RULES are unused.
+
+The top picks the lowest-numbered bank with a hit, forms the rule number 256 b + r, and reads the rule's action from that bank's 256x64 action SRAM. No action SRAM is read on a miss.
+
+Every accepted beat takes one slot, and slots keep their order at one fixed latency through the whole slice. Each table is accessed at the edge at which the slot reaches it, so a search sees every write accepted before it and none accepted after it. No other arbitration exists.
+
+Pipeline
+--------
+
+The latency L is fixed at 33 cycles. The table gives the edge at which each register along the data flow loads, for a beat sampled by the ingress register at edge n.
+
+============== =============================================================== ===================== ===============================
+Edge           Register or access                                              Unit                  Place
+============== =============================================================== ===================== ===============================
+n              ingress register                                                ingress               top, at the elbow
+n + 1          encoder port registers, slot delay line, discard counter        beat decode           top, elbow and column
+n + 2          engine SRAM read (step 2 or a table read), port copy, queue     range encoders        top, encoder column
+n + 3 to n + 8 engine SRAM reads, steps 3 to 8                                 range encoders        top, encoder column
+n + 9          code registers, end of the slot delay line                      range encoders        top, encoder column
+n + 10         broadcast register                                              broadcast             top band, above the column
+n + 11         repeater register (drives ``slot_*``)                           broadcast             top band, above bank 3
+n + 12         bank input register                                             bank head             bank, top edge
+n + 13         entry vector, staging and enable writes, stage 0 SRAM read      bank head             bank, top
+n + 14 + s     m[s] (s = 0 to 14), stage s SRAM write, stage s + 1 SRAM read   stride stages         bank column
+n + 29         first half of the priority encoder                              bank tail             bank, bottom
+n + 30         bank output register (drives ``win_*``)                         bank tail             bank, bottom edge
+n + 31         capture registers                                               merge                 top, bottom band
+n + 32         action SRAM read or write                                       action tables         top, below the elbow
+n + 33         result register (drives ``result_*``)                           action tables         top, below the elbow
+============== =============================================================== ===================== ===============================
+
+L = 33 takes the two-cycle priority encoder and stays three cycles under the 36-cycle limit of the specification. A repeater stage that the floorplan may still need would change L, and with it the contract in *Interface*.
+
+Units
+-----
+
+Ingress and beat decode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress register samples ``key_valid`` and ``key_data`` with no logic in front of it. The beat is decoded in the following cycle. A beat is discarded when it is sampled one edge after the last accepted beat, or when its kind, table, operation or stage is one that *Interface* lists as discarded. A discarded beat takes no slot and increments the 16-bit discard counter at edge n + 1, which saturates at 65,535.
+
+A read of the discard count takes the counter's value after edge n. It therefore counts every beat discarded before the read was sampled and none after it, which is the same order rule as for the tables. Reset clears the counter and the flag that marks an accepted beat at the previous edge.
+
+Range encoders
+~~~~~~~~~~~~~~
+
+``u_enc_sport`` encodes the source port and ``u_enc_dport`` the destination port. Each encoder contains a port register, a 16-bit root register that mirrors entry 128, four engines and a four-entry write queue. Each engine owns one 256x32 SRAM that holds its copy of the 256 begin values in bits 15:0, with bits 31:16 written as zero. One round-robin pointer serves both encoders, because they see the same searches.
+
+A search loads the port register at n + 1 and is given to the next engine in round-robin order. Only search beats advance the pointer. In the cycle from n + 1 to n + 2 the port is compared with the root register, and the result selects the step-two address at the engine's SRAM, which is read at n + 2. Each later step compares the SRAM word with the port and selects the next address into the same SRAM, so the engine's SRAM is read at edges n + 2 to n + 8. The engine copies the port at n + 2, because the port register can take the next search at n + 3. The eighth compare bit completes the interval index i, and the code i XOR (i >> 1) is registered at n + 9. Entry 0 is never read by a search, and entry 128 is read from the SRAM only by table reads.
+
+An engine receives a search at most every eight edges, so its SRAM is free at least at the edge between two searches (edge n + 1 of the later one, the root-compare cycle).
+
+A begin-value write enters the queue at n + 2, and an entry-128 write also loads the root register at n + 2. Each engine applies the queued writes to its own copy in queue order, one at each edge at which its SRAM is free. An entry leaves the queue when the fourth engine has applied it.
+
+A begin-value read is served from a copy that holds every write accepted before the read and none after it. It is served at the first edge from n + 2 at which a free engine qualifies, by the lowest-numbered one, and ahead of any write that engine has queued. The word is registered at the next edge and rides in the slot to the banks. The proofs below show that it is always served at n + 2.
+
+Slot delay line and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot delay line carries the slot's valid, kind and every field that does not pass through an encoder, from n + 1 to n + 9, beside the engines. At n + 10 the broadcast register takes the codes from the engine of the slot and forms ``slot_kind``, ``slot_data`` and one ``slot_valid`` for each bank. The repeater register at n + 11, half way along the top band, drives ``slot_*`` to the four bank heads.
+
+========================= ============== =========== ==========================
+Beat                      slot_valid     slot_kind   operation (win_kind)
+========================= ============== =========== ==========================
+search                    all four banks 0 search    none
+table 0 write             its bank       1 write     0
+table 1 write             its bank       1 write     1
+table 2 write             its bank       1 write     2
+table 0 read              its bank       2 read      0
+table 2 read              its bank       2 read      2
+table 3 write             its bank       3 pass      2 (action write)
+table 3 read              its bank       3 pass      3 (action read)
+table 4, 5 or 6 read      bank 0         3 pass      1 (read data)
+table 4 or 5 write        no bank        none        none
+========================= ============== =========== ==========================
+
+A begin-value write still takes its slot, so the slots behind it keep their edges.
+
+Rule bank
+~~~~~~~~~
+
+The bank input register loads at t = n + 12. At t + 1 the entry vector register loads the vector that enters stage 0: the rule-enable register for a search, the staging register for a row write, all ones for a read, and the payload for a pass (data in bits 63:0, index in bits 71:64). Staging and enable writes take place at the same edge, 64 bits at a time.
+
+Stage s reads its SRAM at n + 13 + s and loads ``m[s] = m[s-1] & (rd[s] | pass[s])`` at n + 14 + s, with m[-1] the entry vector. A search reads every stage with address chunk s and has ``pass`` low throughout. A row read reads only its own stage, at the row given in the slot, and has ``pass`` high at every other stage. A row write to stage s leaves its read cycle idle and writes the row given in the slot at n + 14 + s, one cycle after the read cycle, with the word held in m[s-1] beside the macro. That edge is free because slots are at least two edges apart, and the next slot reads stage s at n + 15 + s or later, after the write. Write and pass slots read no SRAM.
+
+A key skew line of s registers brings chunk s to the address of stage s. The slot's kind, operation, stage, lane and row travel in a small control register beside each m[s]. Every stage register, skew register and control register is clock-gated by the slot valid at its stage. At full rate half the edges carry no slot, and the 3,840 vector bits are most of the bank's flops.
+
+The tail holds a two-cycle priority encoder over the RULES match bits. At n + 29 it registers a hit flag and a 4-bit index for each of sixteen groups of sixteen rules. At n + 30 the output register takes the first group with a hit and forms the 8-bit index and the hit flag. A lane select beside it takes the slot's lane of m[14] for reads, with bits at or above RULES zero and the index zero, and lane 0 and bits 71:64 for passes. The output register drives ``win_*`` as *Interface* gives.
+
+Merge and action tables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture registers take the four banks' ``win_*`` at n + 31. For a search the merge picks the lowest-numbered bank with ``win_hit``, forms the rule number and reads that bank's action SRAM at n + 32. An action write (``win_kind`` 2) writes row ``win_index`` of the table of the bank it crossed at n + 32, and an action read (``win_kind`` 3) reads it there. Read data (``win_kind`` 1) goes to the result register unchanged. The result register loads at n + 33.
+
+Tables and registers
+--------------------
+
+================== ================================= ====================== ============ ============================
+State              Size                              Place                  Reset        Access
+================== ================================= ====================== ============ ============================
+stage tables       15 per bank, 64 x 256 bits        bank column            kept         table 0
+staging register   256 bits per bank                 bank head              kept         table 1, write only
+rule enables       RULES bits per bank               bank head              cleared      table 2
+action tables      4, 256 x 64 bits                  top, below the elbow   kept         table 3
+begin values       4 copies per encoder, 256 x 16    top, encoder column    kept         tables 4 and 5
+root registers     16 bits, one per encoder          top, encoder column    kept         loaded with entry 128
+write queues       4 entries of 8 + 16 bits, one     top, encoder column    drained      none
+                   per encoder
+discard counter    16 bits                           top, beat decode       cleared      table 6, read only
+engine pointer     2 bits, round robin               top, encoder column    engine 0     none
+================== ================================= ====================== ============ ============================
+
+Every pipeline register of the table in `Pipeline`_ carries a valid bit, which reset clears. The data of pipeline registers is not reset.
+
+Programming
+-----------
+
+The stage SRAMs power up random, and every row write carries all 256 rules of its row. Software therefore keeps a copy of each row and programs rules in this order:
+
+#. Write the begin values of tables 4 and 5, ascending with the index. Entry 0 counts as 0 for searches, whatever it holds.
+#. Write the actions of table 3. Their order against the rules is free.
+#. Clear the enable of every rule that is to be written or rewritten.
+#. For each row of each stage, write the four lanes of the staging register and then the row.
+#. Set a rule's enable only after all 64 rows of all 15 stages of its bank hold its bits.
+
+A search that meets a rule while its rows are incomplete therefore cannot hit it.
+
+Encoder write queue
+-------------------
+
+The three results below hold for beats accepted at least two edges apart. They are stated for one encoder, and both behave alike. They rest only on the behaviour E1 to E8, which the encoder must keep and which the assertions in the encoder check, together with the three results.
+
+E1
+   Accepted beats are at least two edges apart.
+E2
+   A search accepted at n loads the port register at n + 1 and goes to the next engine in round-robin order, counting search beats only. That engine's SRAM is read for it at edges n + 2 to n + 8 and at no other edge.
+E3
+   A write accepted at n enters the queue at n + 2, and loads the root register at n + 2 when its index is 128. An engine can apply it from edge n + 3.
+E4
+   At each edge at which its SRAM is free and it serves no read, an engine applies its oldest unapplied write, if it has one.
+E5
+   A read accepted at n is served at the first edge from n + 2 at which a free engine has applied every write accepted before n and none accepted after it, by the lowest-numbered such engine. An engine serves a read in preference to applying a write.
+E6
+   An entry leaves the queue at the edge at which the fourth engine applies it, and a new write can take the entry at a later edge.
+E7
+   From edge a + 2 of a reset (see `Reset`_) the encoder starts no search and serves no read, and the queue keeps its order. An engine may complete at a + 2 an SRAM access set up before, and from a + 3 it applies one unapplied write at each edge.
+E8
+   From any state of the queue's registers, including the one at power-up, reset leaves no unapplied write at any engine within six edges.
+
+A write is outstanding at an engine from the edge it enters the queue until the edge at which that engine applies it. o(e, t) is the number of writes outstanding at engine e just after edge t. Because beats are two edges apart, no write enters at edge x + 1 or x + 2 when x is the edge of a search or read.
+
+**Lemma.** Let x be the edge of an accepted beat, and f the engine that is next in round-robin order at x. Then f is free at x + 1, and o(f, x + 1) = 0.
+
+*Proof.* By induction over beat edges. Let m be the edge of f's last search. The three other engines each received a search after m, at distinct beat edges before x, so x ≥ m + 8, f's SRAM reads ended by m + 8 ≤ x, and f is free at every edge from m + 9 to x + 1. By the lemma at m, o(f, m + 1) = 0. There are at most (x - m) / 2 - 1 beats between m and x, three of them searches, so at most (x - m) / 2 - 4 writes enter between m + 1 and x + 1.
+
+Suppose o(f, x + 1) > 0, and let t0 be the last edge at or before x + 1 with o(f, t0) = 0. If t0 ≤ m + 7, f has a write outstanding at every edge from m + 8 on, so it applies one at each of the x - m - 7 edges from m + 9 to x + 1 (E4, and no read takes these edges, by result 2 for the earlier reads). That is more than the writes that entered, which is a contradiction. If t0 ≥ m + 8, f is free from t0 + 1 on and applies one write at each of the x - t0 edges from t0 + 2 to x + 1, while the writes entering after t0 were accepted from t0 - 1 to x - 2, at most (x - t0 + 1) / 2 of them. For t0 ≤ x - 1 that leaves none outstanding, and for t0 = x none enters at x + 1, which again contradicts the assumption. If f has made no search since the last reset, the same count runs from the end of that reset, where o(f) = 0 by result 3 or E8.
+
+**Result 1 (the queue never overflows).** o(e, t) ≤ 3 for every engine and edge, so at most three entries are in use after any edge. With E6 an entry retired at an edge and a write entering at the same edge need a fourth entry, which the queue has.
+
+*Proof.* Let m be the edge of a search of engine e. By the lemma, o(e, m + 1) = 0. Writes that enter during e's reads, at edges m + 2 to m + 8, were accepted at m + 2, m + 4 or m + 6, so o(e) ≤ 3 up to m + 8. Between its searches e is free. At each free edge it applies one write when it has one (a read never takes such an edge, by result 2), and at most one write enters in any two consecutive edges, so o(e) never rises above its value at m + 8, or above 1 when it has fallen to 0.
+
+**Result 2 (a search or read always finds a clean copy).** A search accepted at x is given to the engine f of the lemma, which by x + 1 has applied every write accepted before x, before its first SRAM read at x + 2. Writes accepted after x enter at x + 4 or later and cannot reach f's SRAM during its reads at x + 2 to x + 8 (E2). The root register holds the writes accepted up to x - 2, loaded at x or earlier, and none accepted after x, for the root compare in the cycle from x + 1 to x + 2.
+
+A read accepted at x finds f free at x + 2, since the next search is accepted at x + 2 at the earliest and reads from x + 4. At x + 2, f has applied every write accepted before x and none after, because the first later write enters at x + 4. The read is therefore served at x + 2, by f or by a lower-numbered engine that is equally clean, and its word is registered at x + 3. The serving engine has no outstanding write at that edge, so a read never delays a write.
+
+**Result 3 (reset leaves the four copies equal).** At the end of a reset every copy holds, for every entry written since power-up, the value of the last write to that entry accepted at or before edge a - 1, and the root register holds the value of the last such write to entry 128. Writes accepted at a or later leave no trace.
+
+*Proof.* A write accepted at a - 1 or earlier has entered the queue and loaded the root register by a + 1 (E3). A write accepted at a or later would enter at a + 2 or later, when its slot has been removed by reset. At a + 1 each engine has at most three writes outstanding (result 1). From a + 3 at the latest, each idle engine applies one per edge (E7), so by a + 5 every engine has applied exactly the writes accepted up to a - 1, in the order of the queue. All four engines apply the same writes in the same order, so they agree on every written entry. Entries never written keep their power-up values, which may differ between copies, and software must write every entry it relies on.
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer in a wrapper, and the slice has one functional clock domain. With a the first edge at which the synchronizer samples ``rst_n`` low and j the first at which it samples it high again, the top is in reset at edges a + 2 to j + 1, and the banks at a + 3 to j + 2 through their registered ``rst_n`` port. Beats sampled at a + 2 to j + 1 are discarded without being counted.
+
+Reset removes every slot in flight, clears the rule enables, the discard counter, the round-robin pointer and every valid bit, and drains the begin-value write queues into every copy. It keeps the stage tables, the staging registers, the action tables, the begin-value copies and the root registers. The root registers have no reset because the copies of entry 128 that they mirror have none.
+
+A table write that reset interrupts either takes place whole or not at all. A write sampled at edge n leaves the following.
+
+================================ ======================= ======================================================
+Write                            Takes place when        Otherwise
+================================ ======================= ======================================================
+begin value (table 4 or 5)       n ≤ a - 1               no copy and no root register changes
+action (table 3)                 n ≤ a - 31              the row keeps its old action
+staging lane (table 1)           n ≤ a - 11              the lane keeps its old bits
+rule enables (table 2)           any n                   cleared by reset in either case
+stage row s (table 0)            n ≤ a - 12 - s          the row keeps its old word
+================================ ======================= ======================================================
+
+After a reset software rewrites all four staging lanes before the next row write, and rewrites any row whose write it cannot be sure of before enabling the rules in it.
+
+``rst_n`` must stay low for at least 8 rising edges of ``clk`` at the pin. Because ``rst_n`` is asynchronous, the synchronizer can miss the first and the last of those edges, so the top sees at least six reset edges (a + 2 to a + 7). In operation the drain needs four of them, three for the writes outstanding at an engine (result 1) and one for an SRAM access set up before reset was seen, since reset is kept out of the encoder loop's address select. At power-up the queue registers hold arbitrary values, and E8 bounds that drain at six edges. The banks need one reset edge. In the test modes ``rst_n`` is held high, and the synchronizer flops, which are scanned, take their state from the patterns.
+
+Memories
+--------
+
+================= ============== ===== ================================ ===========================================
+Macro             Size (um)      Count Place                            Contents
+================= ============== ===== ================================ ===========================================
+fakeram7_64x256   33.25 x 46.80  60    one column of 15 in each bank    match bits of one stride stage
+fakeram7_256x32   8.36 x 42.00   8     top, column along the notch      begin values, one copy per engine
+fakeram_256x64    16.72 x 42.00  4     top, below the elbow             actions, one SRAM per bank
+================= ============== ===== ================================ ===========================================
+
+Every macro sits behind a wrapper module, with the project's own behavioural model. The wrapper holds chip enable and write enable low while the sampled scan enable of its domain is high, so the SRAMs are idle in shift. No macro has a write mask, so every write is a full word. All pins lie on the left edge on M4.
+
+The Liberty views of the macros are typical only (clock-to-output 218 ps, setup 50 ps, hold 50 ps), and sign-off derates them by 10%. Every figure below that uses them is an estimate until the macros have corner views.
+
+SRAM power for IR
+~~~~~~~~~~~~~~~~~
+
+The specification gives 2.5 mW for a 64x256 and 1.5 mW for a 256x32 or 256x64 read every cycle, and 0.1 mW idle, as in shift. A macro accessed (read or written) in a fraction a of the cycles is charged ``0.1 + (P - 0.1) a`` mW, with P the full-rate figure. The IR runs take a for each macro from the activity of the workload run. At full rate the rates follow from the beat spacing.
+
+================= ===== ================================================ ========== ========== ===========
+Macro             Count Access rate a at full rate                       Each (mW)  Total (mW) Shift (mW)
+================= ===== ================================================ ========== ========== ===========
+fakeram7_64x256   60    1/2, one search every two cycles                 1.30       78.0       6.0
+fakeram7_256x32   8     7/8, seven reads for each of its searches        1.325      10.6       0.8
+fakeram_256x64    4     1/8 on average, one read per hitting search      0.275      1.1        0.4
+total             72                                                                89.7       7.2
+================= ===== ================================================ ========== ========== ===========
+
+The action total does not depend on how the hits spread over the banks, since the four tables together take at most one read every two cycles. A bank's stage SRAMs draw 19.5 mW and the top's 11.7 mW.
+
+Clocks, modes and test
+----------------------
+
+================ ========== ======== ================ ===============================================
+Mode             test_mode  scan_en  Clock on clk     Domain clocks
+================ ========== ======== ================ ===============================================
+func             0          0        0.941 ns         every domain on clk
+shift            1          1        1.000 ns         shift_top and shift_bank0 to shift_bank3, 5.0 ns
+capture          1          0        1.000 ns         as in shift
+================ ========== ======== ================ ===============================================
+
+In the test modes a one-hot ring of five flops, clocked by ``clk``, divides the test clock by five. The first flop is set when the first four are clear, so the ring starts by itself and recovers from any state. It is held clear while ``test_mode`` is low, which takes one edge of ``clk`` after power-up. The ring flops are not scanned, because they make the shift clocks.
+
+=============== ============ =========== ========== ===============================
+Clock           Ring flop    Rises (ns)  Falls (ns) Drives
+=============== ============ =========== ========== ===============================
+shift_top       0            0           1          the top's tree, ``scan_phase``
+shift_bank<k>   k + 1        k + 1       k + 2      bank k's ``clk`` port
+=============== ============ =========== ========== ===============================
+
+Times are from a rising edge of ``shift_top``. ``shift_top`` first rises at the first edge of ``clk`` after ``test_mode`` rises, and bank k's phase at edge k + 2. Each ring output drives a clock buffer, where its generated clock is defined, and a clock mux behind a wrapper, which ``test_mode`` switches between ``clk`` and the phase. ``test_mode`` changes only while ``clk`` is stopped, so the muxes switch without a glitch. Because every path between the top and a bank starts and ends at a register beside the boundary, neighbouring phases leave at least 1 ns of setup and of hold on every such path in shift and capture. Each phase clocks its domain in capture as in shift.
+
+``scan_en`` is sampled by an unscanned flop on the top's domain clock, whose input is ``scan_en`` AND ``test_mode``. Its output drives the bank ``scan_en`` ports, and each bank samples it again with an unscanned flop on its own clock. In each domain the internal scan enable is that flop's output AND ``test_mode``, and it drives the scan flops, the test enables of the clock gates and the SRAM wrappers. Both flops hold zero after a functional edge, so the first edge of every domain after ``test_mode`` rises captures, and shifting starts one edge later at the earliest. A change sampled at top edge T takes effect in the top at T + 5 ns and in bank k at T + k + 6 ns, so every domain makes the same number of shift cycles. The paths from ``scan_en`` to these flops and from the flops to about 5,700 scan enables in a bank are timed in shift and capture.
+
+``scan_phase`` forwards ``shift_top``, and is low in functional mode. The test-mode ports are timed against it, for a rising edge of ``scan_phase`` at T.
+
+================================ ================================== =========================================
+Ports                            Register                           Timing
+================================ ================================== =========================================
+key_*, scan_en, scan_in[35:32]   top, on shift_top                  driven after T, captured at T + 5 ns
+scan_in[8 k + 7 : 8 k]           first flop of bank k's chains      driven after T, captured at T + k + 1 ns
+result_*, scan_out[35:32]        top, on shift_top                  launched at T, sampled at T + 5 ns
+scan_out[8 k + 7 : 8 k]          last flop of bank k's chains       launched at T + k + 1 ns, sampled at T + 5 ns
+================================ ================================== =========================================
+
+Every register is a scan flop except the ring and the two kinds of scan-enable flops. Chains are stitched by location after placement, and the stitching swaps plain flops for SDFH scan flops, whose QN output inverts the chain. Each bank has 8 chains of about 710 flops that begin and end beside its tail. The top has 4 chains of about 650 flops. Chain lengths within a level differ by one flop at most, and no chain leaves its clock domain. The scan ports stand in the RTL with ``scan_out`` tied low. Clock gates are ICG cells behind a wrapper, with their test enable on the internal scan enable.
+
+Floorplan
+---------
+
+The die is an L whose bounding box is a square of side S, about 760 um, set at RTL freeze from the bank height. The notch is the region x ≥ 2S/3, y ≥ S/2, with coordinates from the lower-left corner, so the L covers 5/6 of the square (about 481,000 um2). Data moves in a U. Keys enter on the notch's inner edges near the elbow, climb the encoder column along the notch's left edge, cross the top band to the bank heads, run down the banks, and return along the bottom band to the action region below the elbow.
+
+=================== ============================================= ==============================================================
+Region              Extent (S = 760 um)                           Contents
+=================== ============================================= ==============================================================
+banks               x from 8 to 322 um, y from 24 to 736 um       four banks in R0, side by side with 11 um channels
+top band            above the banks, up to x = 2S/3               broadcast and repeater registers, horizontal top wiring
+bottom band         below the banks, across the whole width       capture registers, horizontal top wiring
+encoder column      against x = 2S/3, from y = S/2 up 336 um      eight 256x32 macros, the engines and delay line on their left,
+                                                                  ingress and beat decode at the foot
+action region       against x = 2S/3, below y = S/2               four 256x64 macros, merge, result register
+middle              x from 322 um to the two columns              rest of the top logic, ring, synchronizer, clock muxes
+under the notch     x above 2S/3, y below S/2                     decap only
+=================== ============================================= ==============================================================
+
+Each bank is a rectangle of about 70.3 x 712 um at 54% utilization. Its fifteen macros abut in one column on its right side, stage 0 at the top, with their pins facing the cell strip on its left. The encoder and action macros are in columns in R0 with their pins facing the logic on their left, and the four macros of each encoder are adjacent. Channels between banks are 11 um, against 12 um at most. Utilization means standard cells, taps and macros over the core area of a level, and the project's own script measures it.
+
+Over a bank the top routes only vertically, on M7, so every horizontal top wire runs in the top band, the bottom band or the middle region. Bank pins are on M5 on the bank's top and bottom edges.
+
+=============================================== =========================================================
+Pins                                            Side
+=============================================== =========================================================
+key_valid, key_data (129)                       the notch's inner edges, near the elbow
+result_* (77)                                   bottom edge, below the elbow
+clk, rst_n, test_mode, scan_en, scan_phase      bottom edge, between the banks and the result pins
+scan_in[35:32], scan_out[35:32]                 bottom edge, beside the result pins
+scan_in and scan_out of bank k's chains          bottom edge, below bank k
+bank slot_*, rst_n                              bank top edge
+bank win_*, clk, test_mode, scan_*              bank bottom edge
+=============================================== =========================================================
+
+The power grid has M1 and M2 rails and M5 and M6 straps in every level, with M5 straps across the macros' M4 supply pins. A bank's supply pins are its M6 straps. At the top, M7 straps land on the banks' M6, and M8 and M9 form a mesh that carries supply alone. Bumps sit on the M9 mesh on a 50 um pitch over the whole L, alternating VDD and VSS (about 190 bumps), and they are the feed points for IR drop.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+A bank's fifteen macros take 15 x 33.25 x 46.80 = 23,341 um2, and its cells and taps about 3,700 um2 for the 21,000 cells planned. At 54% that needs a core of about 50,100 um2. The macro column is 702 um tall, and with its end margins sets the bank height at 712 um, so the bank is about 70.3 um wide. The top's twelve macros take 5,618 um2.
+
+The registers alone give about 5,700 flops in a bank: 3,840 in the stage vectors, 630 in the key skew line, 768 in the entry vector, staging and enable registers, and the rest in the control registers, priority encoder and ports. The top has about 2,600. Cell counts are taken at the first synthesis against the planned 21,000 per bank and 12,000 at the top.
+
+Timing
+~~~~~~
+
+Gate delays are RVT at SS, with 5% OCV on the data path, 30 ps setup uncertainty and a flop clock-to-output of 80 ps (100 ps for the result register, which drives the port load). Figures are in ps, against 941.
+
+============================ ======================================================================= ======= ======
+Path                         Sum                                                                     Total   Slack
+============================ ======================================================================= ======= ======
+encoder loop (estimate)      240 SRAM (derated) + 250 compare + 100 select + 40 wire + 55 SRAM        745     196
+                             setup + 30 uncertainty + 30 OCV
+first step (estimate)        80 port register + 250 compare + 100 select + 40 wire + 25 OCV + 90     670     271
+                             SRAM clock offset + 55 + 30
+stride stage (estimate)      240 SRAM + 45 OA21 + 40 wire + 36 setup + 30 + 15 OCV                   406     535
+priority encoder             700 to 900 in one cycle in RVT, so two cycles of about half each        450     490
+broadcast hop, up to 450 um  80 + 405 repeated wire (0.9 ps/um) + 36 + 30 + 25 OCV                   576     365
+key input                    330 input delay + 100 buffer and wire + 36 + 30                         496     445
+result output                100 clock-to-output + 50 buffer + 470 output delay + 30 + 30 OCV        680     261
+============================ ======================================================================= ======= ======
+
+The encoder loop launches and captures at the same macro, so the SRAM clock offset does not enter it. The stride stage gains the offset, because its register's clock is the delayed one. The slack of the result output is what remains for the result register's clock latency. The key input path starts at an ideal port clock and gains the ingress register's latency.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+A bank has 3,960 SRAM input pins (15 macros of 6 address, 256 data, chip enable and write enable). Two hold buffers on each would take about 515 um2, or 14% of the bank's cell area, against the 10% limit. The SRAM inputs therefore meet hold through the clock tree. Each SRAM clock pin branches from the same leaf driver as the registers beside it, the delay goes on the register side, and the clock latency that is not common to both (x) stays at 50 ps or less.
+
+At FF, with 5% derate on the branches that are not common, 8 ps hold uncertainty and the macro's 50 ps hold, the hold check at an SRAM input with offset d reads 0.95 (d + x + c) ≥ 1.05 x + 50 + 8, where c is the fastest clock-to-output of a driving flop (35 to 50 ps). The offset must therefore be at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps. The worst case, c = 35 and x = 50, needs 32 ps. The delay cells that give 32 ps at FF give about 90 ps at SS, and these 90 ps are charged to every register-to-SRAM path at SS, as in the first encoder step. Both figures are estimates.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At workload power the SRAMs take about 90 mW and the logic and clocks about 65 mW, 155 mW over 0.481 mm2, or 0.32 W/mm2 (0.40 W/mm2 at 1.25 times). The specification allows 3% static drop at 1.25 times workload power, which is 2.4% at workload power because the drop scales with current. The drops of the top grid and of a bank grid add at the bank's cells, so the top takes 1.8% and each bank 0.6%.
+
+Hold buffers stay under 10% of cell area, and SLVT cells under 32% of cells. The SRAM clock offset keeps the largest hold need out of buffers, and with the two-cycle priority encoder the SLVT share is expected near 5%. Both are measured by the project's own scripts.
+
+Status
+------
+
+The RTL freeze has not yet been declared. The outline joins the limits at freeze. The budgets and the results on the encoder write queue are derived by hand and have not yet been checked against a synthesized, placed or simulated design.
