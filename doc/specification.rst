@@ -49,14 +49,14 @@ Units
 Ingress and beat decode
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress register samples ``key_valid`` and ``key_data`` with no logic in front of it. The beat is decoded in the following cycle. A beat is discarded when it is sampled one edge after the last accepted beat, or when its kind, table, operation or stage is one that *Interface* lists as discarded. A discarded beat takes no slot and increments the 16-bit discard counter at edge n + 1, which saturates at 65,535.
+The ingress register samples ``key_data`` with no logic in front of it. The discard decision is made on the bus, in front of the register's valid bit, so a beat is judged at the edge that samples it. A beat is discarded when it is sampled one edge after the last accepted beat, or when its kind, table or stage is one that *Interface* lists as discarded. A discarded beat takes no slot and increments the 16-bit discard counter at edge n + 1, which saturates at 65,535.
 
-A read of the discard count takes the counter's value after edge n. It therefore counts every beat discarded before the read was sampled and none after it, which is the same order rule as for the tables. Reset clears the counter and the flag that marks an accepted beat at the previous edge.
+A read of the discard count takes the counter's value after edge n. It therefore counts every beat discarded before the read was sampled and none after it, which is the same order rule as for the tables. Reset clears the counter and the valid bit of the ingress register.
 
 Range encoders
 ~~~~~~~~~~~~~~
 
-``u_enc_sport`` encodes the source port and ``u_enc_dport`` the destination port. Each encoder contains a port register, a 16-bit root register that mirrors entry 128, four engines and a four-entry write queue. Each engine owns one 256x32 SRAM that holds its copy of the 256 begin values in bits 15:0, with bits 31:16 written as zero. One round-robin pointer serves both encoders, because they see the same searches.
+``u_enc_sport`` encodes the source port and ``u_enc_dport`` the destination port. Each encoder contains a port register, a 16-bit root register that mirrors entry 128, four engines and a four-entry write queue. Each engine owns one 256x32 SRAM that holds its copy of the 256 begin values in bits 15:0, with bits 31:16 written as zero. Each encoder keeps a round-robin pointer, and the two stay equal because they see the same searches.
 
 A search loads the port register at n + 1 and is given to the next engine in round-robin order. Only search beats advance the pointer. In the cycle from n + 1 to n + 2 the port is compared with the root register, and the result selects the step-two address at the engine's SRAM, which is read at n + 2. Each later step compares the SRAM word with the port and selects the next address into the same SRAM, so the engine's SRAM is read at edges n + 2 to n + 8. The engine copies the port at n + 2, because the port register can take the next search at n + 3. The eighth compare bit completes the interval index i, and the code i XOR (i >> 1) is registered at n + 9. Entry 0 is never read by a search, and entry 128 is read from the SRAM only by table reads.
 
@@ -64,7 +64,7 @@ An engine receives a search at most every eight edges, so its SRAM is free at le
 
 A begin-value write enters the queue at n + 2, and an entry-128 write also loads the root register at n + 2. Each engine applies the queued writes to its own copy in queue order, one at each edge at which its SRAM is free. An entry leaves the queue when the fourth engine has applied it.
 
-A begin-value read is served from a copy that holds every write accepted before the read and none after it. It is served at the first edge from n + 2 at which a free engine qualifies, by the lowest-numbered one, and ahead of any write that engine has queued. The word is registered at the next edge and rides in the slot to the banks. The proofs below show that it is always served at n + 2.
+A begin-value read is served at n + 2 by the engine that is next in round-robin order, ahead of any write that engine has queued. The proofs below show that this engine is free at n + 2 and that its copy then holds every write accepted before the read and none after it. The word waits in the encoder until n + 9 and rides in the slot to the banks.
 
 Slot delay line and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,7 +119,7 @@ root registers     16 bits, one per encoder          top, encoder column    kept
 write queues       4 entries of 8 + 16 bits, one     top, encoder column    drained      none
                    per encoder
 discard counter    16 bits                           top, beat decode       cleared      table 6, read only
-engine pointer     2 bits, round robin               top, encoder column    engine 0     none
+engine pointers    2 bits, one per encoder           top, encoder column    engine 0     none
 ================== ================================= ====================== ============ ============================
 
 Every pipeline register of the table in `Pipeline`_ carries a valid bit, which reset clears. The data of pipeline registers is not reset.
@@ -151,7 +151,7 @@ E3
 E4
    At each edge at which its SRAM is free and it serves no read, an engine applies its oldest unapplied write, if it has one.
 E5
-   A read accepted at n is served at the first edge from n + 2 at which a free engine has applied every write accepted before n and none accepted after it, by the lowest-numbered such engine. An engine serves a read in preference to applying a write.
+   A read accepted at n is served at edge n + 2 by the engine that is next in round-robin order at n. An engine serves a read in preference to applying a write.
 E6
    An entry leaves the queue at the edge at which the fourth engine applies it, and a new write can take the entry at a later edge.
 E7
@@ -173,7 +173,7 @@ Suppose o(f, x + 1) > 0, and let t0 be the last edge at or before x + 1 with o(f
 
 **Result 2 (a search or read always finds a clean copy).** A search accepted at x is given to the engine f of the lemma, which by x + 1 has applied every write accepted before x, before its first SRAM read at x + 2. Writes accepted after x enter at x + 4 or later and cannot reach f's SRAM during its reads at x + 2 to x + 8 (E2). The root register holds the writes accepted up to x - 2, loaded at x or earlier, and none accepted after x, for the root compare in the cycle from x + 1 to x + 2.
 
-A read accepted at x finds f free at x + 2, since the next search is accepted at x + 2 at the earliest and reads from x + 4. At x + 2, f has applied every write accepted before x and none after, because the first later write enters at x + 4. The read is therefore served at x + 2, by f or by a lower-numbered engine that is equally clean, and its word is registered at x + 3. The serving engine has no outstanding write at that edge, so a read never delays a write.
+A read accepted at x finds f free at x + 2, since the next search is accepted at x + 2 at the earliest and reads from x + 4. At x + 2, f has applied every write accepted before x and none after, because the first later write enters at x + 4. The read is served there by f (E5). Since f has no outstanding write at that edge, a read never delays a write.
 
 **Result 3 (reset leaves the four copies equal).** At the end of a reset every copy holds, for every entry written since power-up, the value of the last write to that entry accepted at or before edge a - 1, and the root register holds the value of the last such write to entry 128. Writes accepted at a or later leave no trace.
 
@@ -255,7 +255,7 @@ shift_bank<k>   k + 1        k + 1       k + 2      bank k's ``clk`` port
 
 Times are from a rising edge of ``shift_top``. ``shift_top`` first rises at the first edge of ``clk`` after ``test_mode`` rises, and bank k's phase at edge k + 2. Each ring output drives a clock buffer, where its generated clock is defined, and a clock mux behind a wrapper, which ``test_mode`` switches between ``clk`` and the phase. ``test_mode`` changes only while ``clk`` is stopped, so the muxes switch without a glitch. Because every path between the top and a bank starts and ends at a register beside the boundary, neighbouring phases leave at least 1 ns of setup and of hold on every such path in shift and capture. Each phase clocks its domain in capture as in shift.
 
-``scan_en`` is sampled by an unscanned flop on the top's domain clock, whose input is ``scan_en`` AND ``test_mode``. Its output drives the bank ``scan_en`` ports, and each bank samples it again with an unscanned flop on its own clock. In each domain the internal scan enable is that flop's output AND ``test_mode``, and it drives the scan flops, the test enables of the clock gates and the SRAM wrappers. Both flops hold zero after a functional edge, so the first edge of every domain after ``test_mode`` rises captures, and shifting starts one edge later at the earliest. A change sampled at top edge T takes effect in the top at T + 5 ns and in bank k at T + k + 6 ns, so every domain makes the same number of shift cycles. The paths from ``scan_en`` to these flops and from the flops to about 5,700 scan enables in a bank are timed in shift and capture.
+``scan_en`` is sampled by an unscanned flop on the top's domain clock. Its output drives the bank ``scan_en`` ports, and each bank samples it again with an unscanned flop on its own clock. In each domain the internal scan enable is that flop's output AND ``test_mode``, and it drives the scan flops, the test enables of the clock gates and the SRAM wrappers. ``scan_en`` is low in functional mode, so both flops hold zero when ``test_mode`` rises. The first edge of every domain in the test modes therefore captures, and shifting starts one edge later at the earliest. A change sampled at top edge T takes effect in the top at T + 5 ns and in bank k at T + k + 6 ns, so every domain makes the same number of shift cycles. The paths from ``scan_en`` to these flops and from the flops to about 5,700 scan enables in a bank are timed in shift and capture.
 
 ``scan_phase`` forwards ``shift_top``, and is low in functional mode. The test-mode ports are timed against it, for a rising edge of ``scan_phase`` at T.
 
@@ -331,11 +331,11 @@ first step (estimate)        80 port register + 250 compare + 100 select + 40 wi
 stride stage (estimate)      240 SRAM + 45 OA21 + 40 wire + 36 setup + 30 + 15 OCV                   406     535
 priority encoder             700 to 900 in one cycle in RVT, so two cycles of about half each        450     490
 broadcast hop, up to 450 um  80 + 405 repeated wire (0.9 ps/um) + 36 + 30 + 25 OCV                   576     365
-key input                    330 input delay + 100 buffer and wire + 36 + 30                         496     445
+key input                    330 input delay + 100 buffer and wire + 36 + 30 (data bits)             496     445
 result output                100 clock-to-output + 50 buffer + 470 output delay + 30 + 30 OCV        680     261
 ============================ ======================================================================= ======= ======
 
-The encoder loop launches and captures at the same macro, so the SRAM clock offset does not enter it. The stride stage gains the offset, because its register's clock is the delayed one. The slack of the result output is what remains for the result register's clock latency. The key input path starts at an ideal port clock and gains the ingress register's latency.
+The encoder loop launches and captures at the same macro, so the SRAM clock offset does not enter it. The stride stage gains the offset, because its register's clock is the delayed one. The slack of the result output is what remains for the result register's clock latency. The key input slack holds the few gates of the discard decision, and the path also gains the ingress register's clock latency.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
