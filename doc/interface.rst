@@ -10,7 +10,7 @@ Slice ports
 Port            Direction Width   Description
 =============== ========= ======= =====================================================================
 clk             in        1       core clock (941 ps) in functional mode, test clock (1.0 ns) in test modes
-rst_n           in        1       reset, asynchronous assertion, active low
+rst_n           in        1       reset, active low, synchronized inside
 key_valid       in        1       beat valid
 key_data        in        128     beat
 result_valid    out       1       result beat valid
@@ -95,7 +95,7 @@ Table Name                     Access  Address fields          Contents
 6     discard count            read                            saturating 16-bit count, in bits 15:0
 ===== ======================== ======= ======================= ===================================================
 
-Read data is returned in ``result_data``, zero-extended. Rule bits at or above RULES (the rules per bank, 256 in this build) read as zero.
+Read data is returned in ``result_data``, zero-extended. A read of the discard count returns the count of beats discarded before the read beat was sampled. Rule bits at or above RULES (the rules per bank, 256 in this build) read as zero.
 
 The stage tables, the staging registers, the action tables, the begin-value tables and the begin-value root registers are not reset, and power up unknown. Software must write every entry it relies on. Reset clears the rule enables and the discard count.
 
@@ -155,6 +155,7 @@ Event                                     Rising edge
 ========================================= =========================
 beat sampled, discard decision            n
 begin-value write enters the write queue  n + 2
+root register written, begin value read   n + 2
 staging or enable register written        n + 13
 stage s table written or read             n + 14 + s (write), n + 13 + s (read)
 action table written or read              n + 32
@@ -166,7 +167,7 @@ Every accepted beat must come at least two cycles after the previous accepted be
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer. The slice has one functional clock domain, so this reset covers the whole slice. Let a be the first rising edge at which ``rst_n`` is sampled low. The top's registers are reset at every edge from a + 2, and the banks' from a + 3, one edge later because the bank reset is registered. Let j be the first rising edge at which ``rst_n`` is sampled high again. Beats sampled at edges a + 2 to j + 1 are discarded without being counted, and the beat sampled at edge j + 2 is accepted.
+``rst_n`` passes a two-flop synchronizer. The slice has one functional clock domain, so this reset covers the whole slice. Let a be the first rising edge at which ``rst_n`` is sampled low. The top's registers are reset at every edge from a + 2, and the banks' from a + 3, one edge later because the bank reset is registered. Let j be the first rising edge at which ``rst_n`` is sampled high again. Beats sampled at edges a + 2 to j + 1 are discarded without being counted, and the beat sampled at edge j + 2 is judged as usual.
 
 ``rst_n`` must stay low for at least 8 rising edges of ``clk``. In that time the begin-value write queues are drained into every copy.
 
@@ -187,7 +188,7 @@ capture          1          0        test_clk, 1.0 ns
 
 In the test modes a ring of five flops divides the test clock by five into five phases of 5.0 ns. The top shifts on ``shift_top``, and bank k shifts on ``shift_bank<k>``, k + 1 ns after ``shift_top``. Each phase is high for 1 ns. The ring is held clear while ``test_mode`` is low, which needs at least one rising edge of ``clk`` in functional mode after power-up. ``shift_top`` first rises at the first rising edge of ``clk`` after ``test_mode`` rises, and bank k's phase first rises at edge k + 2. ``scan_phase`` carries ``shift_top`` and is low in functional mode. Scan inputs, ``scan_en`` and ``key_*`` are timed against ``scan_phase`` in the test modes, as ``result_*`` and ``scan_out`` are.
 
-``scan_en`` is sampled at each rising edge of ``shift_top``. A change sampled at top edge T takes effect in the top from its next edge (T + 5 ns) and in bank k from its edge at T + k + 6 ns, so every domain makes the same number of shift cycles. While the sampled scan enable is high, every SRAM's chip enable and write enable are held low.
+``scan_en`` must be low while ``test_mode`` changes, so the first edge of each domain after ``test_mode`` rises captures. ``scan_en`` is sampled at each rising edge of ``shift_top``. ``rst_n`` is held high in the test modes, and the synchronizer flops take their state from the scan patterns. A change sampled at top edge T takes effect in the top from its next edge (T + 5 ns) and in bank k from its edge at T + k + 6 ns, so every domain makes the same number of shift cycles. While the sampled scan enable is high, every SRAM's chip enable and write enable are held low.
 
 ======================= ====================================
 Scan port bits          Chains
@@ -222,7 +223,7 @@ scan_in         in        8       scan chain inputs
 scan_out        out       8       scan chain outputs
 =============== ========= ======= ==========================================================
 
-``slot_*`` are driven by the top's repeater register, and ``win_*`` by the bank's output register. A slot sampled by the bank's input register at edge t leaves on ``win_*`` from edge t + 18. A search is valid at all four banks. A configuration beat is valid only at the bank it addresses, and a beat for the top's tables crosses bank 0, except action beats, which cross the bank whose number is the table's.
+``slot_*`` are driven by the top's repeater register, and ``win_*`` by the bank's output register. A slot sampled by the bank's input register at edge t leaves on ``win_*`` from edge t + 18. A search is valid at all four banks. A configuration beat is valid only at the bank it addresses. A read of a begin-value table or of the discard count crosses bank 0 as a pass slot. Action beats cross the bank whose number is the table's. Begin-value writes cross no bank.
 
 Configuration fields of ``slot_data``:
 
@@ -248,4 +249,4 @@ slot_kind        operation         Meaning
 3 pass           win_kind to give  carry index and data to win_index and win_data
 ================ ================= =========================================================
 
-``win_valid`` is high for searches, reads and passes, and low for bank writes. For a search ``win_data`` is zero, and ``win_index`` is zero when ``win_hit`` is low. For reads and passes ``win_hit`` is low.
+``win_valid`` is high for searches, reads and passes, and low for bank writes. For a search ``win_data`` is zero, and ``win_index`` is zero when ``win_hit`` is low. For reads and passes ``win_hit`` is low, and for bank reads ``win_index`` is zero.
