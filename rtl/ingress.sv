@@ -51,8 +51,6 @@ module ingress (
   logic [3:0]   stage_q;
   logic [1:0]   lane_q;
   logic [105:0] word_q;
-  logic         source_hit_q;
-  logic         destination_hit_q;
   logic         search;
   logic         read;
   logic         crosses_bank_zero;
@@ -110,22 +108,20 @@ module ingress (
     stage_q <= key_data[115:112];
     lane_q <= key_data[109:108];
     word_q <= key_data[105:0];
-    source_hit_q <= key_config && key_table == TABLE_SOURCE_BEGIN;
-    destination_hit_q <= key_config && key_table == TABLE_DESTINATION_BEGIN;
   end
 
   // encoder beat
+  assign search = kind_q == KIND_SEARCH;
   assign beat_valid = valid_q;
   assign beat_kind = kind_q;
   assign beat_index = word_q[103:96];
   assign beat_write_data = word_q[15:0];
-  assign source_table_hit = source_hit_q;
-  assign destination_table_hit = destination_hit_q;
+  assign source_table_hit = !search && table_q == TABLE_SOURCE_BEGIN;
+  assign destination_table_hit = !search && table_q == TABLE_DESTINATION_BEGIN;
   assign source_port = word_q[87:72];
   assign destination_port = word_q[103:88];
 
   // slot decode
-  assign search = kind_q == KIND_SEARCH;
   assign read = kind_q == KIND_READ;
   assign crosses_bank_zero = table_q > TABLE_ACTION;
 
