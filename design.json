@@ -1,0 +1,76 @@
+{
+  "top": "acl_slice",
+  "files": [
+    "rtl/acl_bank.sv",
+    "rtl/acl_slice.sv",
+    "rtl/action_ram.sv",
+    "rtl/action_stage.sv",
+    "rtl/bank_stage.sv",
+    "rtl/bank_tail.sv",
+    "rtl/begin_ram.sv",
+    "rtl/broadcast.sv",
+    "rtl/clock_buffer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/encoder_engine.sv",
+    "rtl/ingress.sv",
+    "rtl/merge.sv",
+    "rtl/range_encoder.sv",
+    "rtl/reset_sync.sv",
+    "rtl/scan_enable_sample.sv",
+    "rtl/shift_ring.sv",
+    "rtl/slot_delay.sv",
+    "rtl/stage_ram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "acl_slice_tb",
+    "files": [
+      "tb/acl_slice_model.sv",
+      "tb/acl_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acl_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "acl_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/acl_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "LOP_RE: Range Encoding for Low Power Packet Classification"
+    ]
+  }
+}

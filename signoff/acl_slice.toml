@@ -1,0 +1,44 @@
+include = "signoff/acl_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/acl_slice/1_synth.v"
+odb = "build/acl_slice/6_final.odb"
+gds = "build/acl_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/acl_slice_capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "acl_bank"
+lef = "build/acl_bank/views/acl_bank.lef"
+gds = "build/acl_bank/6_final.gds"
+lib = { slow = "build/acl_bank/views/acl_bank_SS.lib", typical = "build/acl_bank/views/acl_bank_TT.lib", fast = "build/acl_bank/views/acl_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
