@@ -25,7 +25,7 @@ module acl_bank #(
   localparam int LEVELS = STAGES + 2;
 
   // scan enable
-  // The sample flop stays out of the chains, because it drives the scan enable of every other flop.
+  // the sample flop stays out of the chains, because it drives the scan enable of every other flop
   logic             scan_enable_sample;
   (* keep *) logic  scan_enable;
 
@@ -50,8 +50,8 @@ module acl_bank #(
   assign slot_pass = slot_kind == 2'd3;
 
   // slot line
-  // Level k holds a slot from edge t + k for two cycles, because slots come two cycles apart and
-  // every level is gated by the valid bit of the level before it.
+  // level k holds a slot from edge t + k for two cycles, because slots come two cycles apart and
+  // every level is gated by the valid bit of the level before it
   logic       level_clock      [0:LEVELS-1];
   logic       line_valid       [0:LEVELS-1];
   logic       line_search      [0:LEVELS-1];

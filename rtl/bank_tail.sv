@@ -63,7 +63,7 @@ module bank_tail #(
   end
 
   // second half and output register
-  // A miss needs no select, because with every group empty both the group and its index are zero.
+  // a miss needs no select, because with every group empty both the group and its index are zero
   assign first_group = lowest(group_hit);
 
   clock_gate u_output_gate (

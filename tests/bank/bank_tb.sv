@@ -120,7 +120,7 @@ module bank_tb #(
     return result;
   endfunction
 
-  // one edge of the reference: table accesses at the edges the contract gives
+  // table accesses of one slot at one edge
   task automatic advance(inout slot_t slot, input int now);
     int age;
     logic [1:0] operation;
@@ -158,7 +158,7 @@ module bank_tb #(
     end
   endtask
 
-  // Inputs change at the falling edge and outputs are checked there, clear of the rising edge.
+  // inputs change at the falling edge and outputs are checked there, clear of the rising edge
   always @(posedge clk) begin
     edge_count++;
     if (!rst_n) begin
@@ -198,9 +198,9 @@ module bank_tb #(
 
   // stimulus
   int care [STAGES][RULES];
+  int value [STAGES][RULES];
   int shift_stage [8];
   int shift_row [8];
-  int value [STAGES][RULES];
 
   function automatic logic [89:0] configuration(logic [1:0] operation, int stage, int lane, int index, logic [63:0] data);
     return {10'd0, operation, 4'(stage), 2'(lane), 8'(index), data};
@@ -387,8 +387,8 @@ module bank_tb #(
         random_slot();
     end
 
-    // Rows written while the scan enable is high must keep their contents. The flops run
-    // freely meanwhile, so the bank is reset before the reference follows it again.
+    // rows written while the scan enable is high must keep their contents, and as the flops run
+    // freely meanwhile, the bank is reset before the reference follows it again
     repeat (LATENCY + 4) @(negedge clk);
     shifting = 1'b1;
     test_mode = 1'b1;
