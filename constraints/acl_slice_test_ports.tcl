@@ -1,0 +1,34 @@
+# the scan controller lies within 100 um of the slice's pins (90 ps of wire), launches every input
+# on scan_phase's rising edge and samples every output on the next one, so an input arrives 300 ps
+# after the edge (90 ps out, 100 ps clock-to-output, 90 ps back) and an output is due 150 ps
+# before the next one (90 ps of wire, 50 ps setup)
+
+# key bus
+set_input_delay -clock shift_top_forwarded -max 300 [get_ports key_*]
+set_input_delay -clock shift_top_forwarded -min 0 [get_ports key_*]
+
+# result bus
+set_output_delay -clock shift_top_forwarded -max 150 [get_ports result_*]
+set_output_delay -clock shift_top_forwarded -min 0 [get_ports result_*]
+
+# scan chains
+# a bank chain has 1 ns of the phase, from scan_phase to bank 0's edge and from bank 3's edge to
+# the controller's next one, which leaves the slice 610 ps in and 760 ps out after uncertainty
+# and 60 ps of skew
+set_input_delay -clock shift_top_forwarded -max 300 [get_ports scan_in*]
+set_input_delay -clock shift_top_forwarded -min 0 [get_ports scan_in*]
+set_output_delay -clock shift_top_forwarded -max 150 [get_ports scan_out*]
+set_output_delay -clock shift_top_forwarded -min 0 [get_ports scan_out*]
+
+# scan enable
+# case analysis holds scan_en in shift and capture, and this budget binds in a run that leaves
+# it free
+set_input_delay -clock shift_top_forwarded -max 300 [get_ports scan_en]
+set_input_delay -clock shift_top_forwarded -min 0 [get_ports scan_en]
+
+# reset
+set_input_delay -clock shift_top 0 [get_ports rst_n]
+# rst_n is asynchronous into a two-flop synchronizer, so only its wire is bounded, to 941 ps
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
+# the synchronizer settles a change that comes early, so rst_n has no hold check
+set_false_path -hold -from [get_ports rst_n]
