@@ -167,11 +167,11 @@ Every accepted beat must come at least two cycles after the previous accepted be
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer. The slice has one functional clock domain, so this reset covers the whole slice. Let a be the first rising edge at which ``rst_n`` is sampled low. The top's registers are reset at every edge from a + 2, and the banks' from a + 3, one edge later because the bank reset is registered. Let j be the first rising edge at which ``rst_n`` is sampled high again. Beats sampled at edges a + 2 to j + 1 are discarded without being counted, and the beat sampled at edge j + 2 is judged as usual.
+``rst_n`` passes a two-flop synchronizer, and the synchronized reset is then registered once more near each group of registers that it resets, so that no reset net has to cross the die in one cycle. The slice has one functional clock domain, so this reset covers the whole slice. Let a be the first rising edge at which ``rst_n`` is sampled low. The top's registers are reset at every edge from a + 3. The banks' registers are reset from a + 4, one edge later, because each bank registers its reset port once more at its head. Let j be the first rising edge at which ``rst_n`` is sampled high again. Beats sampled at edges a + 3 to j + 2 are discarded without being counted, and the beat sampled at edge j + 3 is judged as usual.
 
 ``rst_n`` must stay low for at least 8 rising edges of ``clk``. In that time the begin-value write queues are drained into every copy.
 
-Reset removes every slot in flight. A table access of a removed slot takes place only if it falls at or before edge a + 1 (top tables) or a + 2 (bank tables). A result beat driven before edge a + 2 is delivered, and none after it until new beats return. A begin-value write is the exception: once it has entered its write queue (sampled at or before edge a - 1) it reaches all four copies, and otherwise none. Each table write is atomic.
+Reset removes every slot in flight. A table access is driven by registers that were loaded at the edge before it, so an access of a removed slot takes place if it falls at or before the first reset edge of its level, a + 3 for the top's tables and a + 4 for the banks' tables, and not after it. A result beat driven after an edge up to a + 2 is delivered, and none after it until new beats return. A begin-value write that enters its write queue at or before edge a + 3 (sampled at or before edge a + 1) reaches all four copies, because the queue is drained and not cleared. A later one reaches none. Each table write is atomic.
 
 Reset clears the rule enables, the discard count and every pipeline valid bit. It keeps the stage tables, the staging registers, the action tables, the begin-value tables and the root registers.
 
