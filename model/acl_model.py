@@ -126,9 +126,11 @@ class AclSlice:
         self.rules = rules
         self.rule_mask = (1 << rules) - 1
         self.edge = -1
-        # synchronizer and the registered bank reset start unknown: treat as in reset
+        # synchronizer, distribution registers and the bank's head register start unknown: treat as in reset
         self.sync_first = 0
         self.sync_second = 0
+        self.top_reset_n = 0
+        self.bank_port_reset_n = 0
         self.bank_reset_n = 0
         self.rows = [[[Word() for _ in range(ROWS)] for _ in range(STAGES)] for _ in range(BANKS)]
         self.staging = [Word() for _ in range(BANKS)]
@@ -142,7 +144,7 @@ class AclSlice:
 
     # reset state seen by the registers at this edge
     def top_in_reset(self):
-        return self.sync_second == 0
+        return self.top_reset_n == 0
 
     def bank_in_reset(self):
         return self.bank_reset_n == 0
@@ -154,18 +156,23 @@ class AclSlice:
         top_reset = self.top_in_reset()
         bank_reset = self.bank_in_reset()
 
+        # accesses driven by registers loaded before this edge still take place at a reset edge
+        result = self._run_slots(edge)
+        if top_reset:
+            result = None
         self._kill_slots(edge, top_reset, bank_reset)
         if bank_reset:
             for bank in range(BANKS):
                 self.enable[bank] = Word(0, ALL_ONES)
-        result = self._run_slots(edge)
         self._sample_beat(edge, key_valid, key_data, top_reset)
         if top_reset:
             self.discard_count = 0
             self.last_accepted = None
 
-        # reset pipeline: two-flop synchronizer, then the bank's registered copy
-        self.bank_reset_n = self.sync_second
+        # reset pipeline: two-flop synchronizer, distribution registers, the bank's head register
+        self.bank_reset_n = self.bank_port_reset_n
+        self.bank_port_reset_n = self.sync_second
+        self.top_reset_n = self.sync_second
         self.sync_second = self.sync_first
         self.sync_first = 1 if rst_n else 0
         if result is not None:
@@ -357,7 +364,7 @@ def run(beats, reset_edges=8, spacing=2, model=None):
     model = model or AclSlice()
     for _ in range(reset_edges):
         model.step(rst_n=0)
-    for _ in range(2):
+    for _ in range(3):
         model.step()
     for beat in beats:
         model.step(1, beat)

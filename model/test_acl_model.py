@@ -108,8 +108,8 @@ def test_discard_rules_and_count():
     model = AclSlice()
     for _ in range(8):
         model.step(rst_n=0)
-    model.step()
-    model.step()
+    for _ in range(3):
+        model.step()
     beats = [(1, config_beat(KIND_WRITE, TABLE_ACTION)), (1, search_beat()), (1, 1 << 127 | 1 << 126), (0, 0),
              (1, config_beat(KIND_WRITE, 9)), (0, 0), (1, config_beat(KIND_READ, TABLE_STAGING)), (0, 0),
              (1, config_beat(KIND_WRITE, TABLE_DISCARD)), (0, 0),
@@ -135,10 +135,25 @@ def test_beats_in_reset_are_not_counted_and_first_beat_after_reset_is_taken():
         model.step(1, KIND_RESERVED << 126, rst_n=0)
     model.step(1, KIND_RESERVED << 126)
     model.step(1, KIND_RESERVED << 126)
+    model.step(1, KIND_RESERVED << 126)
     model.step(1, config_beat(KIND_READ, TABLE_DISCARD))
     for _ in range(LATENCY + 1):
         model.step()
-    assert [(result.edge, result.data) for result in model.results] == [(10 + LATENCY, 0)]
+    assert [(result.edge, result.data) for result in model.results] == [(11 + LATENCY, 0)]
+
+
+def test_reset_edges():
+    # rst_n sampled low first at edge a = 0 and high again at j = 8: beats at edges 3 to 10 are discarded
+    model = AclSlice()
+    for _ in range(20):
+        model.step()
+    for edge in range(30):
+        rst_n = 0 if 20 <= edge + 20 < 28 else 1
+        model.step(1 if edge % 2 == 1 else 0, config_beat(KIND_READ, TABLE_DISCARD), rst_n=rst_n)
+    for _ in range(LATENCY + 2):
+        model.step()
+    # the read sampled at a + 1 would be driven after a + 34, so reset removes it
+    assert [result.edge - LATENCY - 20 for result in model.results] == list(range(11, 30, 2))
 
 
 def test_reset_removes_slots_and_clears_enables():
@@ -149,7 +164,7 @@ def test_reset_removes_slots_and_clears_enables():
     model.step(1, search_beat())
     for _ in range(10):
         model.step(rst_n=0)
-    for _ in range(2):
+    for _ in range(3):
         model.step()
     model.step(1, search_beat())
     for _ in range(LATENCY + 1):
@@ -159,19 +174,13 @@ def test_reset_removes_slots_and_clears_enables():
 
 
 def test_begin_write_survives_reset_once_queued():
-    # rst_n is first sampled low at edge a; the write is sampled at edge a - offset
-    for offset, survives in [(2, True), (1, True), (0, False)]:
+    # rst_n is first sampled low at edge a; a write sampled up to a + 1 enters the queue by a + 3 and survives
+    for late, survives in [(-1, True), (0, True), (1, True), (2, False)]:
         model, _ = run(begin_beats(TABLE_BEGIN_SPORT, [0] * 256))
         write = config_beat(KIND_WRITE, TABLE_BEGIN_SPORT, index=37, data=0x1F50)
-        if offset == 0:
-            model.step(1, write, rst_n=0)
-        else:
-            model.step(1, write)
-            for _ in range(offset - 1):
-                model.step()
-        for _ in range(8):
-            model.step(rst_n=0)
-        assert (model.begin[0][37] == 0x1F50) == survives, offset
+        for edge in range(-1, 10):
+            model.step(1 if edge == late else 0, write, rst_n=0 if edge >= 0 else 1)
+        assert (model.begin[0][37] == 0x1F50) == survives, late
 
 
 def test_unknown_action_raises():
