@@ -36,6 +36,14 @@ module acl_bank #(
   assign scan_enable = scan_enable_sample & test_mode;
   assign scan_out = 8'd0;
 
+  // reset
+  // the port is registered once more at the head, so that the reset net has a full cycle down the column
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // slot decode
   logic [1:0] slot_operation;
   logic       slot_search;
@@ -90,7 +98,7 @@ module acl_bank #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       head_valid <= 1'b0;
       head_read <= 1'b0;
     end else begin
@@ -143,10 +151,9 @@ module acl_bank #(
 
       assign selected = head_valid & (head_lane == 2'(lane));
 
-      // the staging register keeps its contents through reset, so no write may land at a reset edge
       clock_gate u_staging_gate (
         .clk(clk),
-        .enable(selected & head_staging_write & rst_n),
+        .enable(selected & head_staging_write),
         .test_enable(scan_enable),
         .gated_clk(staging_clock)
       );
@@ -157,13 +164,13 @@ module acl_bank #(
 
       clock_gate u_enable_gate (
         .clk(clk),
-        .enable((selected & head_enable_write) | ~rst_n),
+        .enable((selected & head_enable_write) | ~reset_n),
         .test_enable(scan_enable),
         .gated_clk(enable_clock)
       );
 
       always_ff @(posedge enable_clock) begin
-        if (!rst_n)
+        if (!reset_n)
           enable_lane <= '0;
         else
           enable_lane <= head_data[WIDTH-1:0];
@@ -204,7 +211,7 @@ module acl_bank #(
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!reset_n)
         valid <= 1'b0;
       else
         valid <= line_valid[level-1];
@@ -233,7 +240,7 @@ module acl_bank #(
       logic [CHUNK*(STAGES-level)-1:0] chunks;
 
       always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
           read_next <= 1'b0;
         else
           read_next <= line_valid[level-1]
@@ -272,7 +279,7 @@ module acl_bank #(
       .STAGE(stage)
     ) u_stage (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .scan_enable(scan_enable),
       .vector_clock(level_clock[stage+2]),
       .slot_valid(line_valid[stage]),
@@ -292,7 +299,7 @@ module acl_bank #(
     .RULES(RULES)
   ) u_tail (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_enable(scan_enable),
     .slot_valid(line_valid[LEVELS-1]),
     .slot_search(line_search[LEVELS-1]),

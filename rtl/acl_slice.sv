@@ -30,6 +30,7 @@ module acl_slice (
   (* keep *) logic  scan_enable;
   logic             reset_n;
   logic             reset;
+  logic             top_reset_n_q;
   logic             bank_reset_n_q;
   logic             beat_valid;
   logic [1:0]       beat_kind;
@@ -163,10 +164,13 @@ module acl_slice (
     .reset_n(reset_n)
   );
 
-  assign reset = ~reset_n;
-
-  always_ff @(posedge top_clock)
+  // registered again, so that the reset nets to the top's registers and the bank heads have a full cycle
+  always_ff @(posedge top_clock) begin
+    top_reset_n_q <= reset_n;
     bank_reset_n_q <= reset_n;
+  end
+
+  assign reset = ~top_reset_n_q;
 
   // ingress and range encoders
   ingress u_ingress (

@@ -1,6 +1,5 @@
 module action_ram (
   input  logic        clk,
-  input  logic        reset,
   input  logic        scan_enable,
   input  logic        chip_enable,
   input  logic        write_enable,
@@ -11,8 +10,8 @@ module action_ram (
 
   logic access;
 
-  // no access in shift, where the flops hold scan data, nor at an edge that resets the top
-  assign access = chip_enable & ~scan_enable & ~reset;
+  // no access in shift, where the flops hold scan data
+  assign access = chip_enable & ~scan_enable;
 
   fakeram_256x64 u_macro (
     .clk(clk),

@@ -26,7 +26,6 @@ module action_stage (
   for (genvar bank = 0; bank < 4; bank++) begin : gen_table
     action_ram u_action_ram (
       .clk(clk),
-      .reset(reset),
       .scan_enable(scan_enable),
       .chip_enable(table_enable[bank]),
       .write_enable(table_write[bank]),

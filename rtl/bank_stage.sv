@@ -38,8 +38,7 @@ module bank_stage #(
       write_enable <= slot_valid & slot_row_write & selected;
   end
 
-  // idle at a reset edge, since reset removes the slot that asked for the access
-  assign chip_enable = (read_enable | write_enable) & rst_n;
+  assign chip_enable = read_enable | write_enable;
 
   stage_ram u_ram (
     .clk(clk),

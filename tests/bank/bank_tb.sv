@@ -159,9 +159,15 @@ module bank_tb #(
   endtask
 
   // inputs change at the falling edge and outputs are checked there, clear of the rising edge
+  // the bank registers its reset port once, and accesses driven by registers loaded before a reset edge still happen
+  logic reset_q = 1'b0;
+
   always @(posedge clk) begin
     edge_count++;
-    if (!rst_n) begin
+    if (!reset_q) begin
+      if (!shifting)
+        foreach (flight[i])
+          advance(flight[i], edge_count);
       dropped += flight.size();
       flight.delete();
       enables = '0;
@@ -176,6 +182,7 @@ module bank_tb #(
       if (slot_valid)
         flight.push_back('{edge_count, slot_kind, slot_data, '0});
     end
+    reset_q = rst_n;
   end
 
   always @(negedge clk) begin
@@ -247,12 +254,13 @@ module bank_tb #(
     return word;
   endfunction
 
-  // reset alone, then a search and reads from the first edge out of reset
+  // reset alone, then a search and reads from the first edge at which the bank is out of reset
   task automatic reset_then_read();
     @(negedge clk);
     rst_n = 1'b0;
     repeat ($urandom_range(1, 8)) @(negedge clk);
     rst_n = 1'b1;
+    @(negedge clk);
     slot_valid = 1'b1;
     slot_kind = SEARCH;
     slot_data = key_of_rule($urandom_range(RULES - 1));
