@@ -42,3 +42,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# scan ports: a scan controller within 100 um of the pins, launching on scan_phase and sampling on its next rise
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "key_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.15]
