@@ -155,7 +155,7 @@ E5
 E6
    An entry leaves the queue at the edge at which the fourth engine applies it, and a new write can take the entry at a later edge.
 E7
-   From edge a + 2 of a reset (see `Reset`_) the encoder starts no search and serves no read, and the queue keeps its order. An engine may complete at a + 2 an SRAM access set up before, and from a + 3 it applies one unapplied write at each edge.
+   From edge a + 3 of a reset (see `Reset`_) the encoder starts no search and serves no read, and the queue keeps its order. A write that the port register holds at a + 3 still enters the queue at that edge. An engine may complete at a + 3 an SRAM access set up before, and from a + 4 it applies one unapplied write at each edge.
 E8
    From any state of the queue's registers, including the one at power-up, reset leaves no unapplied write at any engine within six edges.
 
@@ -175,14 +175,16 @@ Suppose o(f, x + 1) > 0, and let t0 be the last edge at or before x + 1 with o(f
 
 A read accepted at x finds f free at x + 2, since the next search is accepted at x + 2 at the earliest and reads from x + 4. At x + 2, f has applied every write accepted before x and none after, because the first later write enters at x + 4. The read is served there by f (E5). Since f has no outstanding write at that edge, a read never delays a write.
 
-**Result 3 (reset leaves the four copies equal).** At the end of a reset every copy holds, for every entry written since power-up, the value of the last write to that entry accepted at or before edge a - 1, and the root register holds the value of the last such write to entry 128. Writes accepted at a or later leave no trace.
+**Result 3 (reset leaves the four copies equal).** At the end of a reset every copy holds, for every entry written since power-up, the value of the last write to that entry accepted at or before edge a + 1, and the root register holds the value of the last such write to entry 128. Writes accepted at a + 2 or later leave no trace.
 
-*Proof.* A write accepted at a - 1 or earlier has entered the queue and loaded the root register by a + 1 (E3). A write accepted at a or later would enter at a + 2 or later, when its slot has been removed by reset. At a + 1 each engine has at most three writes outstanding (result 1). From a + 3 at the latest, each idle engine applies one per edge (E7), so by a + 5 every engine has applied exactly the writes accepted up to a - 1, in the order of the queue. All four engines apply the same writes in the same order, so they agree on every written entry. Entries never written keep their power-up values, which may differ between copies, and software must write every entry it relies on.
+*Proof.* A write accepted at a + 1 or earlier has entered the queue and loaded the root register by a + 3 (E3, E7). A write accepted at a + 2 would enter at a + 4, when its slot has been removed from the port register at a + 3, and later beats are discarded. At a + 3 each engine has at most three writes outstanding (result 1). From a + 4 each idle engine applies one per edge (E7), so by a + 6 every engine has applied exactly the writes accepted up to a + 1, in the order of the queue. All four engines apply the same writes in the same order, so they agree on every written entry. Entries never written keep their power-up values, which may differ between copies, and software must write every entry it relies on.
 
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer in a wrapper, and the slice has one functional clock domain. With a the first edge at which the synchronizer samples ``rst_n`` low and j the first at which it samples it high again, the top is in reset at edges a + 2 to j + 1, and the banks at a + 3 to j + 2 through their registered ``rst_n`` port. Beats sampled at a + 2 to j + 1 are discarded without being counted.
+``rst_n`` passes a two-flop synchronizer in a wrapper, and the slice has one functional clock domain. The synchronized reset is registered once more before it fans out to the top's registers, and once more at each bank's head, so that no reset net has to cross the die or the 712 um bank column in the cycle in which it is sampled. With a the first edge at which the synchronizer samples ``rst_n`` low and j the first at which it samples it high again, the top is in reset at edges a + 3 to j + 2, and the banks at a + 4 to j + 3. Beats sampled at a + 3 to j + 2 are discarded without being counted.
+
+A table access is driven by registers loaded at the edge before it. An access of a slot that reset removes therefore still takes place at the first reset edge of its level (a + 3 at the top, a + 4 in the banks), and none after it. No SRAM chip enable is gated by reset, which keeps the reset nets off the paths into the macros.
 
 Reset removes every slot in flight, clears the rule enables, the discard counter, the round-robin pointer and every valid bit, and drains the begin-value write queues into every copy. It keeps the stage tables, the staging registers, the action tables, the begin-value copies and the root registers. The root registers have no reset because the copies of entry 128 that they mirror have none.
 
@@ -191,16 +193,16 @@ A table write that reset interrupts either takes place whole or not at all. A wr
 ================================ ======================= ======================================================
 Write                            Takes place when        Otherwise
 ================================ ======================= ======================================================
-begin value (table 4 or 5)       n ≤ a - 1               no copy and no root register changes
-action (table 3)                 n ≤ a - 31              the row keeps its old action
-staging lane (table 1)           n ≤ a - 11              the lane keeps its old bits
+begin value (table 4 or 5)       n ≤ a + 1               no copy and no root register changes
+action (table 3)                 n ≤ a - 29              the row keeps its old action
+staging lane (table 1)           n ≤ a - 9               the lane keeps its old bits
 rule enables (table 2)           any n                   cleared by reset in either case
-stage row s (table 0)            n ≤ a - 12 - s          the row keeps its old word
+stage row s (table 0)            n ≤ a - 10 - s          the row keeps its old word
 ================================ ======================= ======================================================
 
 After a reset software rewrites all four staging lanes before the next row write, and rewrites any row whose write it cannot be sure of before enabling the rules in it.
 
-``rst_n`` must stay low for at least 8 rising edges of ``clk`` at the pin. Because ``rst_n`` is asynchronous, the synchronizer can miss the first and the last of those edges, so the top sees at least six reset edges (a + 2 to a + 7). In operation the drain needs four of them, three for the writes outstanding at an engine (result 1) and one for an SRAM access set up before reset was seen, since reset is kept out of the encoder loop's address select. At power-up the queue registers hold arbitrary values, and E8 bounds that drain at six edges. The banks need one reset edge. In the test modes ``rst_n`` is held high, and the synchronizer flops, which are scanned, take their state from the patterns.
+``rst_n`` must stay low for at least 8 rising edges of ``clk`` at the pin. Because ``rst_n`` is asynchronous, the synchronizer can miss the first and the last of those edges, so the top sees at least six reset edges (a + 3 to a + 8). In operation the drain needs four of them, three for the writes outstanding at an engine (result 1) and one for an SRAM access set up before reset was seen, since reset is kept out of the encoder loop's address select. At power-up the queue registers hold arbitrary values, and E8 bounds that drain at six edges. The banks need one reset edge. In the test modes ``rst_n`` is held high, and the synchronizer flops, which are scanned, take their state from the patterns.
 
 Memories
 --------
