@@ -65,7 +65,9 @@ module range_encoder (
   end
 
   // write queue and root register
-  assign queue_enter = stage_write & ~reset;
+  // A write in the port register at the first reset edge still enters, since its slot is removed
+  // only at that edge. The port register is cleared then, so no later write enters during reset.
+  assign queue_enter = stage_write;
 
   always_ff @(posedge clk) begin
     if (queue_enter) begin
