@@ -65,8 +65,8 @@ module range_encoder (
   end
 
   // write queue and root register
-  // A write in the port register at the first reset edge still enters, since its slot is removed
-  // only at that edge. The port register is cleared then, so no later write enters during reset.
+  // a write in the port register at the first reset edge still enters, since its slot is removed
+  // only at that edge, and the port register is cleared then, so no later write enters in reset
   assign queue_enter = stage_write;
 
   always_ff @(posedge clk) begin
@@ -102,8 +102,8 @@ module range_encoder (
   end
 
   // engines
-  // A read goes to the engine that takes the next search. That engine is idle from edge n + 1 to
-  // n + 3 and has applied every earlier write by edge n + 1.
+  // a read goes to the engine that takes the next search, which is idle from edge n + 1 to n + 3
+  // and has applied every earlier write by edge n + 1
   for (genvar e = 0; e < 4; e++) begin : engine
     assign start[e] = stage_search & (engine_pointer == 2'(e));
     assign read_request[e] = stage_read & (engine_pointer == 2'(e));
