@@ -171,7 +171,7 @@ Reset
 
 ``rst_n`` must stay low for at least 8 rising edges of ``clk``. In that time the begin-value write queues are drained into every copy.
 
-Reset removes every slot in flight. A table access is driven by registers that were loaded at the edge before it, so an access of a removed slot takes place if it falls at or before the first reset edge of its level, a + 3 for the top's tables and a + 4 for the banks' tables, and not after it. A result beat driven after an edge up to a + 2 is delivered, and none after it until new beats return. A begin-value write that enters its write queue at or before edge a + 3 (sampled at or before edge a + 1) reaches all four copies, because the queue is drained and not cleared. A later one reaches none. Each table write is atomic.
+Reset removes every slot in flight. A table access is driven by registers that were loaded at the edge before it, so an access of a removed slot takes place if it falls at or before the first reset edge of its level, a + 3 for the top's tables and a + 4 for the banks' tables, and not after it. A result beat driven after an edge up to a + 2 is delivered, and none after it until new beats return. A begin-value write that enters its write queue at or before edge a + 3 (sampled at or before edge a + 1) reaches all four copies, because the queue is drained before its pointers are cleared. A later one reaches none. Each table write is atomic.
 
 Reset clears the rule enables, the discard count and every pipeline valid bit. It keeps the stage tables, the staging registers, the action tables, the begin-value tables and the root registers.
 
