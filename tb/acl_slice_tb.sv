@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module acl_slice_tb;
-  import acl_slice_model_pkg::*;
-
+interface acl_slice_port;
   logic clk;
   logic rst_n;
   logic key_valid;
@@ -17,22 +15,33 @@ module acl_slice_tb;
   logic [35:0] scan_in;
   logic [35:0] scan_out;
   logic scan_phase;
+  bit clock_on;
+  real high_ns;
+  real low_ns;
+endinterface
+
+module acl_slice_tb;
+  import acl_slice_model_pkg::*;
+
+  // the bench class drives the ports through an interface, because Verilator does not
+  // propagate a class's writes to module signals into the design in the same time step
+  acl_slice_port port ();
 
   acl_slice dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .key_valid(key_valid),
-    .key_data(key_data),
-    .result_valid(result_valid),
-    .result_read(result_read),
-    .result_hit(result_hit),
-    .result_rule(result_rule),
-    .result_data(result_data),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .scan_phase(scan_phase)
+    .clk(port.clk),
+    .rst_n(port.rst_n),
+    .key_valid(port.key_valid),
+    .key_data(port.key_data),
+    .result_valid(port.result_valid),
+    .result_read(port.result_read),
+    .result_hit(port.result_hit),
+    .result_rule(port.result_rule),
+    .result_data(port.result_data),
+    .test_mode(port.test_mode),
+    .scan_en(port.scan_en),
+    .scan_in(port.scan_in),
+    .scan_out(port.scan_out),
+    .scan_phase(port.scan_phase)
   );
 
   localparam real WATCHDOG_NS = 500000.0;
@@ -50,29 +59,27 @@ module acl_slice_tb;
   localparam logic [35:0] TOGGLE_BITS = 36'h555555555;
 
   // clock
-  bit clock_on;
-  real high_ns;
-  real low_ns;
-
-  function automatic void set_period(real period);
-    int total;
-    total = $rtoi(period * 1000.0 + 0.5);
-    high_ns = (total / 2) / 1000.0;
-    low_ns = (total - total / 2) / 1000.0;
-  endfunction
-
   initial begin
-    clk = 1'b0;
+    port.clk = 1'b0;
     forever begin
-      wait (clock_on);
-      clk = 1'b1;
-      #(high_ns);
-      clk = 1'b0;
-      #(low_ns);
+      wait (port.clock_on);
+      port.clk = 1'b1;
+      #(port.high_ns);
+      port.clk = 1'b0;
+      #(port.low_ns);
     end
   end
 
   class acl_slice_bench;
+    virtual acl_slice_port port;
+
+    function automatic void set_period(real period);
+      int total;
+      total = $rtoi(period * 1000.0 + 0.5);
+      port.high_ns = (total / 2) / 1000.0;
+      port.low_ns = (total - total / 2) / 1000.0;
+    endfunction
+
     string test_name;
     int seed;
     real period_ns;
@@ -147,7 +154,7 @@ module acl_slice_tb;
       top_reset = !sync_third;
       sync_third = sync_second;
       sync_second = sync_first;
-      sync_first = rst_n;
+      sync_first = port.rst_n;
       if (top_reset && !in_reset) begin
         model.reset_slice(edge_count - 3);
         drop_results(edge_count);
@@ -156,8 +163,8 @@ module acl_slice_tb;
       in_reset = top_reset;
       if (!top_reset) begin
         model.retire(edge_count);
-        if (key_valid)
-          if (model.take_beat(edge_count, key_data, result))
+        if (port.key_valid)
+          if (model.take_beat(edge_count, port.key_data, result))
             expected.push_back(result);
       end
       if (model.bench_error != "") begin
@@ -176,18 +183,18 @@ module acl_slice_tb;
     real stream_last_time;
 
     function automatic bit outputs_idle();
-      return result_valid === 1'b0 && result_read === 1'b0 && result_hit === 1'b0
-          && result_rule === '0 && result_data === '0;
+      return port.result_valid === 1'b0 && port.result_read === 1'b0 && port.result_hit === 1'b0
+          && port.result_rule === '0 && port.result_data === '0;
     endfunction
 
     function automatic string seen_outputs();
-      return $sformatf("valid %b read %b hit %b rule %0d data %h", result_valid, result_read,
-                       result_hit, result_rule, result_data);
+      return $sformatf("valid %b read %b hit %b rule %0d data %h", port.result_valid, port.result_read,
+                       port.result_hit, port.result_rule, port.result_data);
     endfunction
 
     function automatic bit same_content(result_t result);
-      return result_read === result.read && result_hit === result.hit
-          && result_rule === result.rule && result_data === result.data;
+      return port.result_read === result.read && port.result_hit === result.hit
+          && port.result_rule === result.rule && port.result_data === result.data;
     endfunction
 
     function automatic void note_result(result_t result);
@@ -207,7 +214,7 @@ module acl_slice_tb;
     endfunction
 
     function automatic void check_due(result_t result);
-      if (result_valid !== 1'b1) begin
+      if (port.result_valid !== 1'b1) begin
         missed.push_back(result);
         if (missed.size() > 8)
           void'(missed.pop_front());
@@ -225,7 +232,7 @@ module acl_slice_tb;
     // a beat that is not due is matched against late and early results for the report
     function automatic void check_unexpected();
       int latency;
-      if (result_valid !== 1'b1) begin
+      if (port.result_valid !== 1'b1) begin
         fail($sformatf("edge %0d: result outputs not zero while result_valid is low (%s)",
                        edge_count, seen_outputs()));
         return;
@@ -258,10 +265,10 @@ module acl_slice_tb;
     function automatic void check_test_edge();
       bit phase;
       phase = (test_edge_count - 1) % 5 == 0;
-      if (scan_phase !== phase)
-        fail($sformatf("test edge %0d: scan_phase %b, expected %b", test_edge_count, scan_phase, phase));
-      scan_out_ones |= scan_out;
-      scan_out_zeros |= ~scan_out;
+      if (port.scan_phase !== phase)
+        fail($sformatf("test edge %0d: scan_phase %b, expected %b", test_edge_count, port.scan_phase, phase));
+      scan_out_ones |= port.scan_out;
+      scan_out_zeros |= ~port.scan_out;
       if (!outputs_idle()) begin
         if (shift_result_edges == 0)
           first_shift_result_edge = test_edge_count;
@@ -271,8 +278,8 @@ module acl_slice_tb;
 
     function automatic void check_functional_edge();
       result_t result;
-      if (edge_count > 0 && scan_phase !== 1'b0)
-        fail($sformatf("edge %0d: scan_phase %b in functional mode", edge_count, scan_phase));
+      if (edge_count > 0 && port.scan_phase !== 1'b0)
+        fail($sformatf("edge %0d: scan_phase %b in functional mode", edge_count, port.scan_phase));
       if (!judging)
         return;
       while (expected.size() != 0 && expected[0].drive_edge < edge_count) begin
@@ -304,13 +311,13 @@ module acl_slice_tb;
     endfunction
 
     task automatic tick(bit valid, logic [127:0] data);
-      @(negedge clk);
-      key_valid = valid;
+      @(negedge port.clk);
+      port.key_valid = valid;
       if (valid) begin
-        key_data = data;
+        port.key_data = data;
         last_beat_edge = edge_count + 1;
       end else if (idle_noise) begin
-        key_data = random128();
+        port.key_data = random128();
       end
     endtask
 
@@ -467,16 +474,16 @@ module acl_slice_tb;
       return port_select == 0 ? beat[87:72] : beat[103:88];
     endfunction
 
-    function automatic logic [127:0] with_port(logic [127:0] beat, int port_select, logic [15:0] port);
+    function automatic logic [127:0] with_port(logic [127:0] beat, int port_select, logic [15:0] port_number);
       if (port_select == 0)
-        beat[87:72] = port;
+        beat[87:72] = port_number;
       else
-        beat[103:88] = port;
+        beat[103:88] = port_number;
       return beat;
     endfunction
 
     // entry compared at a step of the binary search, step 7 being the root
-    function automatic int path_entry(int port_select, logic [15:0] port, int step);
+    function automatic int path_entry(int port_select, logic [15:0] port_number, int step);
       logic [7:0] index;
       int entry;
       logic [15:0] limit;
@@ -484,13 +491,13 @@ module acl_slice_tb;
       for (int position = 7; position > step; position--) begin
         entry = int'(index) | (1 << position);
         limit = entry == 128 ? model.root[port_select] : model.begin_value[port_select][entry];
-        if (port >= limit)
+        if (port_number >= limit)
           index[position] = 1'b1;
       end
       return int'(index) | (1 << step);
     endfunction
 
-    function automatic logic [7:0] code_with(int port_select, logic [15:0] port, int entry, logic [15:0] value);
+    function automatic logic [7:0] code_with(int port_select, logic [15:0] port_number, int entry, logic [15:0] value);
       logic [15:0] saved_entry;
       logic [15:0] saved_root;
       logic [7:0] code;
@@ -500,7 +507,7 @@ module acl_slice_tb;
       model.begin_value[port_select][entry] = value;
       if (entry == 128)
         model.root[port_select] = value;
-      model.encode(port_select, port, code, known);
+      model.encode(port_select, port_number, code, known);
       model.begin_value[port_select][entry] = saved_entry;
       model.root[port_select] = saved_root;
       return code;
@@ -589,9 +596,9 @@ module acl_slice_tb;
 
     // reset
     task automatic pulse_reset(int length);
-      @(negedge clk);
-      rst_n = 1'b0;
-      key_valid = 1'b0;
+      @(negedge port.clk);
+      port.rst_n = 1'b0;
+      port.key_valid = 1'b0;
       repeat (length - 1)
         tick(1'b0, '0);
       release_reset();
@@ -599,38 +606,38 @@ module acl_slice_tb;
 
     // the first beat after this is sampled at j + 3
     task automatic release_reset();
-      @(negedge clk);
-      rst_n = 1'b1;
-      key_valid = 1'b0;
+      @(negedge port.clk);
+      port.rst_n = 1'b1;
+      port.key_valid = 1'b0;
       repeat (2)
         tick(1'b0, '0);
     endtask
 
     task automatic power_up();
-      rst_n = 1'b0;
-      key_valid = 1'b0;
-      key_data = '0;
-      test_mode = 1'b0;
-      scan_en = 1'b0;
-      scan_in = '0;
+      port.rst_n = 1'b0;
+      port.key_valid = 1'b0;
+      port.key_data = '0;
+      port.test_mode = 1'b0;
+      port.scan_en = 1'b0;
+      port.scan_in = '0;
       set_period(period_ns);
       #(1.0);
-      clock_on = 1'b1;
+      port.clock_on = 1'b1;
       repeat (9)
         tick(1'b0, '0);
       release_reset();
     endtask
 
     task automatic stop_clock();
-      @(negedge clk);
-      clock_on = 1'b0;
-      #(low_ns + 1.0);
+      @(negedge port.clk);
+      port.clock_on = 1'b0;
+      #(port.low_ns + 1.0);
     endtask
 
     task automatic start_clock(real period);
       set_period(period);
       #(1.0);
-      clock_on = 1'b1;
+      port.clock_on = 1'b1;
     endtask
 
     // runs
@@ -898,23 +905,23 @@ module acl_slice_tb;
       int entry;
       int probe;
       logic [127:0] key;
-      logic [15:0] port;
+      logic [15:0] port_number;
       logic [15:0] old_value;
       logic [15:0] new_value;
       logic [63:0] old_lane;
       port_select = $urandom_range(1, 0);
       key = mixed_search(50);
-      port = port_of(key, port_select);
-      if (port == 16'hffff) begin
-        port = 16'hfffe;
-        key = with_port(key, port_select, port);
+      port_number = port_of(key, port_select);
+      if (port_number == 16'hffff) begin
+        port_number = 16'hfffe;
+        key = with_port(key, port_select, port_number);
       end
       step = $urandom_range(2, 0) == 0 ? 7 : $urandom_range(7, 0);
-      entry = path_entry(port_select, port, step);
+      entry = path_entry(port_select, port_number, step);
       old_value = model.begin_value[port_select][entry];
-      new_value = port >= old_value ? port + 16'd1 : port;
-      probe = probe_for(port_select, code_with(port_select, port, entry, old_value),
-                        code_with(port_select, port, entry, new_value));
+      new_value = port_number >= old_value ? port_number + 16'd1 : port_number;
+      probe = probe_for(port_select, code_with(port_select, port_number, entry, old_value),
+                        code_with(port_select, port_number, entry, new_value));
       old_lane = model.enable[0][63:0];
       if (probe >= 0) begin
         send(key);
@@ -974,7 +981,7 @@ module acl_slice_tb;
       int reset_edge;
       int release_edge;
       bit valid;
-      logic [15:0] port;
+      logic [15:0] port_number;
       logic [15:0] old_value;
       logic [15:0] new_value;
       logic [127:0] data;
@@ -985,9 +992,9 @@ module acl_slice_tb;
       port_select = $urandom_range(1, 0);
       if (entry < 0)
         entry = $urandom_range(255, 1);
-      port = model.begin_value[port_select][entry];
-      old_value = port;
-      new_value = port == 16'hffff ? port : port + 16'd1;
+      port_number = model.begin_value[port_select][entry];
+      old_value = port_number;
+      new_value = port_number == 16'hffff ? port_number : port_number + 16'd1;
       if (focus == FOCUS_ROW)
         for (int staging_lane = 0; staging_lane < 4; staging_lane++)
           send(write_beat(TABLE_STAGING, bank, 0, staging_lane, 0, random64()));
@@ -996,11 +1003,13 @@ module acl_slice_tb;
       focus_edge = start + 12 + 2 * queued_writes;
       reset_edge = focus_edge + distance;
       release_edge = reset_edge + 8 + $urandom_range(3, 0);
+      $display("reset trial: focus %0d sampled at edge %0d, reset first sampled low at edge %0d, high again at %0d",
+               focus, focus_edge, reset_edge, release_edge);
       for (int edge_number = start; edge_number <= release_edge + 4; edge_number++) begin
-        @(negedge clk);
+        @(negedge port.clk);
         if (edge_number != edge_count + 1)
           fail("bench: reset trial lost its schedule");
-        rst_n = !(edge_number >= reset_edge && edge_number < release_edge);
+        port.rst_n = !(edge_number >= reset_edge && edge_number < release_edge);
         valid = 1'b0;
         data = random128();
         if (edge_number >= reset_edge + 3 && edge_number <= release_edge + 2) begin
@@ -1034,9 +1043,9 @@ module acl_slice_tb;
           else
             data = focus == FOCUS_BEGIN ? mixed_search(50) : traffic_beat(50, 1'b0);
         end
-        key_valid = valid;
+        port.key_valid = valid;
         if (valid || idle_noise)
-          key_data = data;
+          port.key_data = data;
       end
       idle(1);
 
@@ -1044,11 +1053,11 @@ module acl_slice_tb;
       case (focus)
         FOCUS_BEGIN: begin
           send(read_beat(TABLE_SOURCE_BEGIN + port_select, 0, 0, 0, entry));
-          probe = probe_for(port_select, code_with(port_select, port, entry, old_value),
-                            code_with(port_select, port, entry, new_value));
+          probe = probe_for(port_select, code_with(port_select, port_number, entry, old_value),
+                            code_with(port_select, port_number, entry, new_value));
           enable_probe_only(probe);
           repeat (8)
-            send(with_port(random_search(), port_select, port));
+            send(with_port(random_search(), port_select, port_number));
         end
         FOCUS_STAGING: begin
           send(write_beat(TABLE_ROW, bank, stage, 0, row, '0));
@@ -1149,16 +1158,16 @@ module acl_slice_tb;
 
     // discards
     task automatic reset_with_beats(int length);
-      @(negedge clk);
-      rst_n = 1'b0;
-      key_valid = 1'b1;
-      key_data = traffic_beat(40, 1'b1);
+      @(negedge port.clk);
+      port.rst_n = 1'b0;
+      port.key_valid = 1'b1;
+      port.key_data = traffic_beat(40, 1'b1);
       for (int cycle = 1; cycle <= length + 2; cycle++) begin
-        @(negedge clk);
+        @(negedge port.clk);
         if (cycle == length)
-          rst_n = 1'b1;
-        key_valid = $urandom_range(3, 0) != 0;
-        key_data = $urandom_range(1, 0) == 1 ? traffic_beat(40, 1'b1) : random128();
+          port.rst_n = 1'b1;
+        port.key_valid = $urandom_range(3, 0) != 0;
+        port.key_data = $urandom_range(1, 0) == 1 ? traffic_beat(40, 1'b1) : random128();
       end
     endtask
 
@@ -1272,26 +1281,26 @@ module acl_slice_tb;
 
       // scan_en stays low while test_mode changes, so each domain's first edge captures
       stop_clock();
-      test_mode = 1'b1;
-      scan_en = 1'b0;
-      scan_in = '0;
+      port.test_mode = 1'b1;
+      port.scan_en = 1'b0;
+      port.scan_in = '0;
       test_edge_count = 0;
       start_clock(test_clock_ns);
-      @(negedge clk);
-      scan_en = 1'b1;
+      @(negedge port.clk);
+      port.scan_en = 1'b1;
       shift_from = $realtime;
       while (test_edge_count < 5 * SHIFT_CYCLES) begin
-        @(negedge clk);
+        @(negedge port.clk);
         // new scan data after the top's edge, taken by each bank at its own phase
         if ((test_edge_count - 1) % 5 == 0)
-          scan_in = scan_in ^ TOGGLE_BITS;
+          port.scan_in = port.scan_in ^ TOGGLE_BITS;
       end
       shift_to = $realtime;
       while ((test_edge_count - 1) % 5 != 0)
-        @(negedge clk);
-      scan_en = 1'b0;
+        @(negedge port.clk);
+      port.scan_en = 1'b0;
       while (test_edge_count < 5 * SHIFT_CYCLES + 14)
-        @(negedge clk);
+        @(negedge port.clk);
       stop_clock();
       stitched = scan_out_ones != '0;
       $display("FIGURE shift_from_ns %0.1f", shift_from);
@@ -1306,11 +1315,11 @@ module acl_slice_tb;
       end
 
       // reset after shift; flop contents are not kept
-      test_mode = 1'b0;
-      scan_en = 1'b0;
-      scan_in = '0;
-      rst_n = 1'b0;
-      key_valid = 1'b0;
+      port.test_mode = 1'b0;
+      port.scan_en = 1'b0;
+      port.scan_in = '0;
+      port.rst_n = 1'b0;
+      port.key_valid = 1'b0;
       start_clock(period_ns);
       repeat (9)
         tick(1'b0, '0);
@@ -1394,17 +1403,17 @@ module acl_slice_tb;
 
   acl_slice_bench bench;
 
-  always @(posedge clk)
+  always @(posedge port.clk)
     if (bench != null) begin
-      if (test_mode)
+      if (port.test_mode)
         bench.test_edge_count++;
       else
         bench.functional_edge();
     end
 
-  always @(negedge clk)
+  always @(negedge port.clk)
     if (bench != null) begin
-      if (test_mode)
+      if (port.test_mode)
         bench.check_test_edge();
       else
         bench.check_functional_edge();
@@ -1417,8 +1426,9 @@ module acl_slice_tb;
   end
 
   initial begin
-    clock_on = 1'b0;
+    port.clock_on = 1'b0;
     bench = new();
+    bench.port = port;
     bench.run();
   end
 
