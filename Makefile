@@ -1,0 +1,85 @@
+LEVEL ?= acl_bank
+THREADS ?= 4
+BUILD ?= build
+CLOCK_PERIOD ?= 941
+SDC_FILE ?= constraints/$(LEVEL)_func.sdc
+
+BUILD_DIR := $(BUILD)/$(LEVEL)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# hardened blocks of each level, with the views that the block's own flow writes
+BLOCKS_acl_slice := acl_bank
+BLOCKS := $(BLOCKS_$(LEVEL))
+BLOCK_LEFS ?=
+BLOCK_LIBS ?=
+
+export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS BLOCK_LEFS BLOCK_LIBS
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+TOOLS = $(shell yosys -V) $(shell openroad -version)
+
+.PHONY: synth scan floorplan pdn place clean FORCE
+synth: $(BUILD_DIR)/1_synth.v
+scan: $(BUILD_DIR)/1_scan.odb
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+
+# content stamps
+# a stamp holds the hash of its stage's input files and settings and is rewritten only when that
+# hash changes, and stages depend on stamps rather than file dates, so a fresh checkout of the
+# same files rebuilds nothing
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.list && sha256sum < $@.list > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+define run
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "$(LEVEL) $(1)"
+	@/usr/bin/time -f "$(1) %e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time $(2) \
+	  > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	@cat $(BUILD_DIR)/logs/$(1).time
+endef
+
+# synthesis
+$(BUILD_DIR)/synth.stamp: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL under rtl/"; exit 1; }
+	$(call stamp,$(RTL_FILES) $(BLOCK_LIBS) flow/synth.tcl flow/common.tcl,$(TOOLS) $(BLOCKS) $(CLOCK_PERIOD))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+
+# scan flop swap
+$(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$(BUILD_DIR)/synth.stamp $(BLOCK_LEFS) flow/scan_swap.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/1_scan.odb: $(BUILD_DIR)/scan.stamp
+	$(call run,1_scan,$(OPENROAD) flow/scan_swap.tcl)
+
+# floorplan, with the level's own script
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_scan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/scan.stamp flow/$(LEVEL)/floorplan.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
+	$(call run,2_floorplan,$(OPENROAD) flow/$(LEVEL)/floorplan.tcl)
+
+# power grid, with the level's own script
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/floorplan.stamp flow/$(LEVEL)/pdn.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
+	$(call run,3_pdn,$(OPENROAD) flow/$(LEVEL)/pdn.tcl)
+
+# placement
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/pdn.stamp $(SDC_FILE) flow/place.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
+	$(call run,4_place,$(OPENROAD) flow/place.tcl)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

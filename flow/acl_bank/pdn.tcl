@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/report.tcl
+load_stage 2_floorplan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# core grid
+# the M6 straps are the bank's supply pins, where the top's M7 straps land
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# srams
+# the M5 straps cross the srams' M4 supply rails, which run the whole width of each macro
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_stage 3_pdn
+save_stage 3_pdn
