@@ -7,13 +7,12 @@ SDC_FILE ?= constraints/$(LEVEL)_func.sdc
 BUILD_DIR := $(BUILD)/$(LEVEL)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-# hardened blocks of each level, with the views that the block's own flow writes
+# hardened blocks of each level, with the views that each block's own flow writes
 BLOCKS_acl_slice := acl_bank
 BLOCKS := $(BLOCKS_$(LEVEL))
-BLOCK_LEFS ?=
-BLOCK_LIBS ?=
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(wildcard $(BUILD)/$(block)/views/$(block)*))
 
-export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS BLOCK_LEFS BLOCK_LIBS
+export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TOOLS = $(shell yosys -V) $(shell openroad -version)
@@ -46,14 +45,14 @@ endef
 # synthesis
 $(BUILD_DIR)/synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL under rtl/"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(BLOCK_LIBS) flow/synth.tcl flow/common.tcl,$(TOOLS) $(BLOCKS) $(CLOCK_PERIOD))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/common.tcl,$(TOOLS) $(BLOCKS) $(CLOCK_PERIOD))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 
 # scan flop swap
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/synth.stamp $(BLOCK_LEFS) flow/scan_swap.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/synth.stamp $(BLOCK_VIEWS) flow/scan_swap.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/1_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(call run,1_scan,$(OPENROAD) flow/scan_swap.tcl)

@@ -35,9 +35,21 @@ foreach master $sram_masters {
   lappend sram_libs $platform_dir/lib/NLDM/$master.lib
 }
 
-# hardened blocks of the level, as LEF and Liberty
-set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
-set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}]
+# hardened blocks of the level
+# each block's own flow writes its views under its build folder, a LEF and a Liberty file a corner
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+set block_lefs {}
+foreach block $blocks {
+  lappend block_lefs [file dirname $build_dir]/$block/views/$block.lef
+}
+
+proc block_libs {corner} {
+  set libs {}
+  foreach block $::blocks {
+    lappend libs [file dirname $::build_dir]/$block/views/${block}_$corner.lib
+  }
+  return $libs
+}
 
 # corners
 # the SRAMs have one typical view, which serves every corner
@@ -70,7 +82,7 @@ proc read_libraries {corners} {
   source $::platform_dir/liberty_suppressions.tcl
   define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [concat [cell_libs $corner] $::sram_libs $::block_libs] {
+    foreach lib [concat [cell_libs $corner] $::sram_libs [block_libs $corner]] {
       read_liberty -corner $corner $lib
     }
   }
@@ -157,7 +169,9 @@ proc check_macros {} {
   utl::info FLW 5 "[llength $macros] macros legal"
 }
 
-proc check_supplies {} {
+# the grid check takes about half a minute a net, so stages that add cells but leave the grid
+# alone pass no nets
+proc check_supplies {{grid_nets {VDD VSS}}} {
   set block [ord::get_db_block]
   set open {}
   foreach inst [$block getInsts] {
@@ -174,6 +188,9 @@ proc check_supplies {} {
   }
   if {[llength $open] > 0} {
     utl::error FLW 6 "[llength $open] supply pins unconnected, first: [lrange $open 0 9]"
+  }
+  foreach net $grid_nets {
+    check_power_grid -net $net
   }
   utl::info FLW 7 "every supply pin connected"
 }

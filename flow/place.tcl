@@ -40,7 +40,7 @@ optimize_mirroring
 check_placement -verbose
 check_macros
 global_connect
-check_supplies
+check_supplies {}
 
 dict for {port value} $test_cases {
   set_case_analysis $value [get_ports $port]

@@ -17,13 +17,13 @@ foreach lib [cell_libs slow] {
 }
 set liberty_args [concat {*}[lmap lib $libs {list -liberty $lib}]]
 set dont_use_args [concat {*}[lmap cell $synth_dont_use {list -dont_use $cell}]]
-foreach lib [concat $libs $sram_libs $block_libs] {
+foreach lib [concat $libs $sram_libs] {
   read_liberty -lib $lib
 }
 
 # elaborate
 # hardened blocks of the level stay black boxes
-set blackbox_args [concat {*}[lmap block $::env(BLOCKS) {list --blackboxed-module $block}]]
+set blackbox_args [concat {*}[lmap block $blocks {list --blackboxed-module $block}]]
 read_slang --top $level --ignore-assertions -j $thread_count {*}$blackbox_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 setattr -set keep 1 $level/w:scan_enable

@@ -26,9 +26,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 check_supplies
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
 
 report_stage 3_pdn
 save_stage 3_pdn
