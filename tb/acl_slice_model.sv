@@ -203,7 +203,6 @@ package acl_slice_model_pkg;
     logic [15:0] root [2];
     bit root_known [2];
     int discard_count;
-    int discards_total;
     int last_accepted;
     undo_t pending [$];
     string bench_error;
@@ -213,7 +212,6 @@ package acl_slice_model_pkg;
       for (int bank = 0; bank < BANKS; bank++)
         enable[bank] = '0;
       discard_count = 0;
-      discards_total = 0;
       last_accepted = -100;
       bench_error = "";
     endfunction
@@ -321,7 +319,6 @@ package acl_slice_model_pkg;
     function void count_discard(int edge_number);
       if (discard_count < COUNT_MAX)
         discard_count++;
-      discards_total++;
     endfunction
 
     function void encode(int port_select, logic [15:0] port, output logic [7:0] code, output bit known);
@@ -410,7 +407,7 @@ package acl_slice_model_pkg;
           || (configuration && table_number == TABLE_ROW && beat[115:112] == 4'd15);
     endfunction
 
-    // judge a beat sampled at an edge outside reset; 1 when it returns a result beat
+    // beat sampled outside reset, returning 1 when it gives a result beat
     function bit take_beat(int edge_number, logic [127:0] beat, output result_t result);
       int kind;
       int table_number;

@@ -23,8 +23,8 @@ endinterface
 module acl_slice_tb;
   import acl_slice_model_pkg::*;
 
-  // the bench class drives the ports through an interface, because Verilator does not
-  // propagate a class's writes to module signals into the design in the same time step
+  // only module processes write the slice's inputs, since Verilator does not carry a class's
+  // writes to module signals through the design's logic in the same time step
   acl_slice_port port ();
 
   acl_slice dut (
@@ -58,17 +58,15 @@ module acl_slice_tb;
   localparam int SHIFT_CYCLES = 300;
   localparam logic [35:0] TOGGLE_BITS = 36'h555555555;
 
-  // clock
-  initial begin
-    port.clk = 1'b0;
-    forever begin
-      wait (port.clock_on);
-      port.clk = 1'b1;
-      #(port.high_ns);
-      port.clk = 1'b0;
-      #(port.low_ns);
-    end
-  end
+  typedef struct {
+    bit valid;
+    logic [127:0] data;
+    bit rst_n;
+    bit scan_en;
+    logic [35:0] scan_in;
+    int edge_number;
+  } drive_t;
+
 
   class acl_slice_bench;
     virtual acl_slice_port port;
@@ -229,7 +227,7 @@ module acl_slice_tb;
       end
     endfunction
 
-    // a beat that is not due is matched against late and early results for the report
+    // late and early beats, for the report
     function automatic void check_unexpected();
       int latency;
       if (port.result_valid !== 1'b1) begin
@@ -297,6 +295,12 @@ module acl_slice_tb;
     // beats
     bit idle_noise;
     int last_beat_edge;
+    logic [127:0] held_data;
+    bit drive_rst_n;
+    bit drive_test_mode;
+    bit drive_scan_en;
+    logic [35:0] drive_scan_in;
+    drive_t pending [$];
 
     function automatic logic [63:0] random64();
       return {$urandom, $urandom};
@@ -310,15 +314,19 @@ module acl_slice_tb;
       return {random128(), random128()};
     endfunction
 
-    task automatic tick(bit valid, logic [127:0] data);
+    // one cycle of inputs, applied by the module at the next falling edge
+    task automatic tick(bit valid, logic [127:0] data, int edge_number = -1);
+      drive_t drive;
+      drive.valid = valid;
+      drive.data = valid ? data : idle_noise ? random128() : held_data;
+      drive.rst_n = drive_rst_n;
+      drive.scan_en = drive_scan_en;
+      drive.scan_in = drive_scan_in;
+      drive.edge_number = edge_number;
+      held_data = drive.data;
+      pending.push_back(drive);
       @(negedge port.clk);
-      port.key_valid = valid;
-      if (valid) begin
-        port.key_data = data;
-        last_beat_edge = edge_count + 1;
-      end else if (idle_noise) begin
-        port.key_data = random128();
-      end
+      #(0.001);
     endtask
 
     task automatic send(logic [127:0] data, int gap = 2);
@@ -346,7 +354,7 @@ module acl_slice_tb;
                          2'($urandom), 20'($urandom));
     endfunction
 
-    // a port in the interval whose Gray code is given, for ascending begin values
+    // port in the interval of a Gray code, for ascending begin values
     function automatic logic [15:0] port_for_code(int port_select, logic [7:0] code);
       int index;
       int low;
@@ -400,7 +408,7 @@ module acl_slice_tb;
           load_row(bank, stage, row, rules.row_word(bank, stage, row));
     endtask
 
-    // ascending begin values; entry 0 is never compared and gets a random value
+    // ascending begin values, and a random one in entry 0, which is never compared
     task automatic program_begin_values(bit scaled);
       logic [15:0] value;
       for (int port_select = 0; port_select < 2; port_select++)
@@ -444,7 +452,7 @@ module acl_slice_tb;
           send(read_beat(TABLE_ENABLE, bank, 0, lane, 0));
     endtask
 
-    // probes in bank 0: rule j matches on source code bit j, rule 8 + j on destination code bit j
+    // single-bit probes in bank 0 (rule j on source code bit j, rule 8 + j on destination code bit j)
     task automatic add_probes();
       for (int position = 0; position < 8; position++) begin
         rules.set_probe(0, position, 72 + position, 1'b1);
@@ -482,7 +490,7 @@ module acl_slice_tb;
       return beat;
     endfunction
 
-    // entry compared at a step of the binary search, step 7 being the root
+    // entry compared at one step of the binary search (step 7 compares the root)
     function automatic int path_entry(int port_select, logic [15:0] port_number, int step);
       logic [7:0] index;
       int entry;
@@ -513,7 +521,7 @@ module acl_slice_tb;
       return code;
     endfunction
 
-    // random traffic that keeps every table written and the begin values ascending
+    // random traffic with the begin values kept ascending
     function automatic logic [127:0] traffic_beat(int search_percent, bit allow_invalid);
       int pick;
       int bank;
@@ -596,47 +604,40 @@ module acl_slice_tb;
 
     // reset
     task automatic pulse_reset(int length);
-      @(negedge port.clk);
-      port.rst_n = 1'b0;
-      port.key_valid = 1'b0;
-      repeat (length - 1)
+      drive_rst_n = 1'b0;
+      repeat (length)
         tick(1'b0, '0);
       release_reset();
     endtask
 
     // the first beat after this is sampled at j + 3
     task automatic release_reset();
-      @(negedge port.clk);
-      port.rst_n = 1'b1;
-      port.key_valid = 1'b0;
-      repeat (2)
+      drive_rst_n = 1'b1;
+      repeat (3)
         tick(1'b0, '0);
     endtask
 
     task automatic power_up();
-      port.rst_n = 1'b0;
-      port.key_valid = 1'b0;
-      port.key_data = '0;
-      port.test_mode = 1'b0;
-      port.scan_en = 1'b0;
-      port.scan_in = '0;
-      set_period(period_ns);
-      #(1.0);
-      port.clock_on = 1'b1;
+      drive_rst_n = 1'b0;
+      drive_test_mode = 1'b0;
+      drive_scan_en = 1'b0;
+      drive_scan_in = '0;
+      start_clock(period_ns);
       repeat (9)
         tick(1'b0, '0);
       release_reset();
     endtask
 
+    // called just after a falling edge, so clk stops low with every tick applied
     task automatic stop_clock();
-      @(negedge port.clk);
+      if (pending.size() != 0)
+        fail("bench: clock stopped with inputs still queued");
       port.clock_on = 1'b0;
       #(port.low_ns + 1.0);
     endtask
 
     task automatic start_clock(real period);
       set_period(period);
-      #(1.0);
       port.clock_on = 1'b1;
     endtask
 
@@ -758,7 +759,7 @@ module acl_slice_tb;
       return rules.matches_key(bank, rule, model.search_key(beat, source_known, destination_known));
     endfunction
 
-    // a rule searched before and after its enable, then rewritten while its enable is clear
+    // rule searched before and after its enable, then rewritten with the enable clear
     task automatic rule_rewrite(int bank);
       int rule;
       int lane;
@@ -804,7 +805,7 @@ module acl_slice_tb;
       program_enables();
     endtask
 
-    // writes between searches of the same key, two cycles apart
+    // writes between searches of one key, two cycles apart
     task automatic load_staging(int bank, logic [255:0] word, logic [127:0] key);
       for (int lane = 0; lane < 4; lane++)
         if (model.staging[bank][64 * lane +: 64] !== word[64 * lane +: 64]) begin
@@ -968,7 +969,7 @@ module acl_slice_tb;
                         64'(high >= low ? $urandom_range(high, low) : model.begin_value[port_select][index]));
     endfunction
 
-    // a write, search or read sampled a given distance before the first edge that samples reset low
+    // write, search or read at a given distance before reset
     task automatic reset_trial(int focus, int distance, int stage, int entry, int queued_writes);
       int bank;
       int lane;
@@ -1006,10 +1007,7 @@ module acl_slice_tb;
       $display("reset trial: focus %0d sampled at edge %0d, reset first sampled low at edge %0d, high again at %0d",
                focus, focus_edge, reset_edge, release_edge);
       for (int edge_number = start; edge_number <= release_edge + 4; edge_number++) begin
-        @(negedge port.clk);
-        if (edge_number != edge_count + 1)
-          fail("bench: reset trial lost its schedule");
-        port.rst_n = !(edge_number >= reset_edge && edge_number < release_edge);
+        drive_rst_n = !(edge_number >= reset_edge && edge_number < release_edge);
         valid = 1'b0;
         data = random128();
         if (edge_number >= reset_edge + 3 && edge_number <= release_edge + 2) begin
@@ -1043,9 +1041,7 @@ module acl_slice_tb;
           else
             data = focus == FOCUS_BEGIN ? mixed_search(50) : traffic_beat(50, 1'b0);
         end
-        port.key_valid = valid;
-        if (valid || idle_noise)
-          port.key_data = data;
+        tick(valid, data, edge_number);
       end
       idle(1);
 
@@ -1131,7 +1127,7 @@ module acl_slice_tb;
       end
       program_enables();
 
-      // writes, searches and reads cut by reset at the edges the contract gives
+      // accesses cut by reset at the contract's edges
       for (int distance = -2; distance <= 2; distance++)
         reset_trial(FOCUS_BEGIN, distance, 0, -1, 0);
       reset_trial(FOCUS_BEGIN, -1, 0, 128, 0);
@@ -1158,16 +1154,12 @@ module acl_slice_tb;
 
     // discards
     task automatic reset_with_beats(int length);
-      @(negedge port.clk);
-      port.rst_n = 1'b0;
-      port.key_valid = 1'b1;
-      port.key_data = traffic_beat(40, 1'b1);
+      drive_rst_n = 1'b0;
+      tick(1'b1, traffic_beat(40, 1'b1));
       for (int cycle = 1; cycle <= length + 2; cycle++) begin
-        @(negedge port.clk);
         if (cycle == length)
-          port.rst_n = 1'b1;
-        port.key_valid = $urandom_range(3, 0) != 0;
-        port.key_data = $urandom_range(1, 0) == 1 ? traffic_beat(40, 1'b1) : random128();
+          drive_rst_n = 1'b1;
+        tick($urandom_range(3, 0) != 0, $urandom_range(1, 0) == 1 ? traffic_beat(40, 1'b1) : random128());
       end
     endtask
 
@@ -1215,7 +1207,7 @@ module acl_slice_tb;
       send(invalid_beat());
       read_discard_count();
 
-      // reserved kinds and tables; a beat one edge after a discarded one is judged against the last accepted
+      // reserved kinds and tables, and beats judged against the last accepted one
       for (int pick = 0; pick < 20; pick++) begin
         send(mixed_search(50));
         send(invalid_beat(), 1);
@@ -1228,23 +1220,19 @@ module acl_slice_tb;
       read_discard_count();
 
       // fields that a table does not use, stage 15 among them
-      for (int table_number = TABLE_STAGING; table_number <= TABLE_DISCARD; table_number++) begin
-        beat = table_number == TABLE_DISCARD ? read_beat(TABLE_DISCARD, 0, 0, 0, 0)
-             : write_beat(table_number, $urandom_range(BANKS - 1, 0), 0, $urandom_range(3, 0),
-                          $urandom_range(255, 0), random64());
+      for (int table_number = TABLE_STAGING; table_number <= TABLE_DESTINATION_BEGIN; table_number++) begin
+        index = table_number >= TABLE_SOURCE_BEGIN ? 0 : $urandom_range(RULES - 1, 0);
+        beat = write_beat(table_number, $urandom_range(BANKS - 1, 0), 0, $urandom_range(3, 0), index, random64());
         beat[115:112] = 4'd15;
-        if (table_number == TABLE_STAGING || table_number == TABLE_ENABLE)
-          beat[63:0] = table_number == TABLE_ENABLE ? full_enable[0][63:0] : beat[63:0];
-        if (table_number == TABLE_SOURCE_BEGIN || table_number == TABLE_DESTINATION_BEGIN)
-          beat[103:96] = 8'd0;
-        if (table_number == TABLE_ENABLE)
-          beat[117:108] = '0;
         send(beat);
-        if (table_number != TABLE_STAGING && table_number != TABLE_DISCARD) begin
+        if (table_number != TABLE_STAGING) begin
           beat[127:126] = 2'(KIND_READ);
           send(beat);
         end
       end
+      beat = read_beat(TABLE_DISCARD, 0, 0, 0, 0);
+      beat[115:112] = 4'd15;
+      send(beat);
 
       // random beats from one to three cycles apart
       for (int round = 0; round < 8; round++) begin
@@ -1281,26 +1269,25 @@ module acl_slice_tb;
 
       // scan_en stays low while test_mode changes, so each domain's first edge captures
       stop_clock();
-      port.test_mode = 1'b1;
-      port.scan_en = 1'b0;
-      port.scan_in = '0;
+      drive_test_mode = 1'b1;
+      drive_scan_en = 1'b0;
+      drive_scan_in = '0;
       test_edge_count = 0;
       start_clock(test_clock_ns);
-      @(negedge port.clk);
-      port.scan_en = 1'b1;
+      tick(1'b0, '0);
+      drive_scan_en = 1'b1;
       shift_from = $realtime;
-      while (test_edge_count < 5 * SHIFT_CYCLES) begin
-        @(negedge port.clk);
-        // new scan data after the top's edge, taken by each bank at its own phase
-        if ((test_edge_count - 1) % 5 == 0)
-          port.scan_in = port.scan_in ^ TOGGLE_BITS;
+      for (int cycle = 0; cycle < 5 * SHIFT_CYCLES; cycle++) begin
+        if (cycle % 5 == 0)
+          drive_scan_in = drive_scan_in ^ TOGGLE_BITS;
+        tick(1'b0, '0);
       end
       shift_to = $realtime;
-      while ((test_edge_count - 1) % 5 != 0)
-        @(negedge port.clk);
-      port.scan_en = 1'b0;
-      while (test_edge_count < 5 * SHIFT_CYCLES + 14)
-        @(negedge port.clk);
+      drive_scan_en = 1'b0;
+      repeat (15)
+        tick(1'b0, '0);
+      while ((test_edge_count - 1) % 5 != 4)
+        tick(1'b0, '0);
       stop_clock();
       stitched = scan_out_ones != '0;
       $display("FIGURE shift_from_ns %0.1f", shift_from);
@@ -1314,12 +1301,11 @@ module acl_slice_tb;
         judging = 1'b0;
       end
 
-      // reset after shift; flop contents are not kept
-      port.test_mode = 1'b0;
-      port.scan_en = 1'b0;
-      port.scan_in = '0;
-      port.rst_n = 1'b0;
-      port.key_valid = 1'b0;
+      // reset after shift, which leaves the flops' contents undefined
+      drive_test_mode = 1'b0;
+      drive_scan_en = 1'b0;
+      drive_scan_in = '0;
+      drive_rst_n = 1'b0;
       start_clock(period_ns);
       repeat (9)
         tick(1'b0, '0);
@@ -1354,6 +1340,11 @@ module acl_slice_tb;
       judging = 1'b0;
       idle_noise = 1'b1;
       last_beat_edge = 0;
+      held_data = '0;
+      drive_rst_n = 1'b0;
+      drive_test_mode = 1'b0;
+      drive_scan_en = 1'b0;
+      drive_scan_in = '0;
       stream_first_edge = -1;
       stream_last_edge = -2;
       stream_results = 0;
@@ -1402,6 +1393,51 @@ module acl_slice_tb;
   endclass
 
   acl_slice_bench bench;
+  drive_t drive;
+  bit clock_running;
+
+  // clock, with the static inputs applied before it starts
+  initial begin
+    port.clk = 1'b0;
+    clock_running = 1'b0;
+    forever begin
+      wait (port.clock_on);
+      if (!clock_running) begin
+        port.test_mode = bench.drive_test_mode;
+        port.scan_en = bench.drive_scan_en;
+        port.scan_in = bench.drive_scan_in;
+        port.rst_n = bench.drive_rst_n;
+        port.key_valid = 1'b0;
+        #(1.0);
+        clock_running = 1'b1;
+      end
+      port.clk = 1'b1;
+      #(port.high_ns);
+      port.clk = 1'b0;
+      #(port.low_ns);
+      clock_running = port.clock_on;
+    end
+  end
+
+  // inputs change only here, at falling edges
+  always @(negedge port.clk)
+    if (bench != null) begin
+      if (bench.pending.size() != 0) begin
+        drive = bench.pending.pop_front();
+        port.key_valid = drive.valid;
+        port.key_data = drive.data;
+        port.rst_n = drive.rst_n;
+        port.scan_en = drive.scan_en;
+        port.scan_in = drive.scan_in;
+        if (drive.valid)
+          bench.last_beat_edge = bench.edge_count + 1;
+        if (drive.edge_number >= 0 && drive.edge_number != bench.edge_count + 1)
+          bench.fail($sformatf("bench: beat for edge %0d applied before edge %0d", drive.edge_number,
+                               bench.edge_count + 1));
+      end else begin
+        port.key_valid = 1'b0;
+      end
+    end
 
   always @(posedge port.clk)
     if (bench != null) begin
@@ -1427,6 +1463,12 @@ module acl_slice_tb;
 
   initial begin
     port.clock_on = 1'b0;
+    port.rst_n = 1'b0;
+    port.key_valid = 1'b0;
+    port.key_data = '0;
+    port.test_mode = 1'b0;
+    port.scan_en = 1'b0;
+    port.scan_in = '0;
     bench = new();
     bench.port = port;
     bench.run();

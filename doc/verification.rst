@@ -1,0 +1,85 @@
+Verification
+============
+
+The slice is checked by one self-checking testbench, ``acl_slice_tb`` in ``tb/acl_slice_tb.sv``, with its reference model in ``tb/acl_slice_model.sv``. Both are written from *Interface* alone. The bench drives ``acl_slice`` (instance ``dut``) as the parser and the scan controller would, keeps its own copy of every table, and compares every result output with the model in every cycle.
+
+Testbench
+---------
+
+The model holds the stage rows, the staging registers, the rule enables, the action tables, both begin-value tables with their root registers, and the discard count. It judges each beat at the edge that samples it and applies an accepted write at once, so a search or read is answered from the tables as they stand after every earlier accepted beat. Each write is also logged with the edge of its table access. When a reset starts, the writes whose access falls after edge a + 3 (top tables) or a + 4 (bank tables) are undone, and result beats driven after edge a + 2 are dropped. The model tracks which entries have been written since power-up, and a search or read whose answer would depend on an unwritten entry stops the run as a bench error.
+
+The scoreboard expects the result of a beat sampled at edge n to be driven just after edge n + 33, and checks the outputs at every falling edge of ``clk``. A missing, early, late or wrong result beat is an error, and so is any result output that is not zero while ``result_valid`` is low. An early or late beat is reported with the latency it had. ``scan_phase`` is checked low in functional mode from the first edge, and in the test modes against its five-edge pattern.
+
+Inputs change only at falling edges. Bits that a beat does not use are filled at random, as is ``key_data`` between beats (except during the workload stream), so that every field the contract calls ignored is exercised.
+
+Searches use a rule set of 1,024 ternary rules, different in each bank. The rules of each 64-rule lane match on many bits of every fourth stage chunk and on the top bits of the others, so that all 960 rows of a bank are written with few staging writes. Begin values are ascending with random gaps, or 256 i where a run needs known intervals. Each run programs every entry that its searches reach. Search keys are aimed at a random enabled rule (half or 60% of them) or fully random, which gives about 70% hits spread over the four banks.
+
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and its first error. It stops early after 20 errors, or at a watchdog of 500 us of simulated time. Every run prints ``FIGURE latency_cycles`` with the largest latency of the result beats it saw, and 0 if it saw none.
+
+Runs
+----
+
+``tb/runs.txt`` lists the runs, one set of plusargs per line. ``+period_ns`` sets the ``clk`` period (0.941 ns by default) and is added by the sign-off tool. ``+seed`` seeds ``$urandom``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 12
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - workload
+     - Rule set in all four banks, actions and begin values, then a stream of 2,000 search keys (``+keys`` changes it), one every two cycles. Prints the sustained rate and the window of full-rate operation for power.
+     - 
+   * - tables
+     - Four rows of every stage in every bank written through the staging registers with different contents, every lane read back, and a staging register reused after one lane is rewritten. Rule enables, all 1,024 actions and all 512 begin values written and read back, and the discard count read. Searches in one bank with unordered and then ascending begin values. A rule searched before and after its enable is set, then rewritten with its enable clear and searched again.
+     - R1, R2
+   * - interleave
+     - Writes between searches of the same key two cycles apart: a stage row (its staging lanes too), an enable lane, the winning rule's action, and a begin value on the key's search path (entry 128 in over a third of the cases), each with a read back. A begin-value change is made visible through a probe rule that matches on the single code bit that changes. Ends with 400 beats of mixed traffic.
+     - R2
+   * - reset
+     - Power-up reset, then a reset alone (tables and staging registers kept, enables and count cleared). Begin values of 256 i, a reset, and ports of 80 searched from the first cycle after reset. Trials in which a write, search or read is sampled on either side of the edge where reset cuts it, for every kind of table access, with searches at full rate around begin-value writes and after the reset on all four engines. Every trial drives beats during reset and at j + 3 and j + 4.
+     - R3, R4
+   * - discard
+     - Beats one edge after an accepted beat, reserved kinds, tables 7 to 15, stage 15 of table 0, a write of table 6 and a read of table 1, each followed by reads that show discarded writes had no effect. Count reads just after a discard and just before one, fields that a table ignores (stage 15 of tables 1 to 6 among them), random beats one to three cycles apart, and beats during reset.
+     - R5
+   * - shift
+     - ``test_mode`` and ``scan_en`` high with ``clk`` at 1.0 ns (``+test_clk_ns``) for 300 shift cycles, with half of ``scan_in`` toggling once per shift cycle. ``scan_phase`` first rises at the first edge, then every five edges for one edge, and no result beat appears. Back in functional mode after a reset, a sample of the stage rows, all begin values and 64 actions are read back, and searches run on all engines.
+     - R6
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``mpps``
+     - workload
+     - result beats per microsecond over the stream, from the times of its first and last result beats
+   * - ``latency_cycles``
+     - every run
+     - largest latency seen, counted as L is (edge of the driven result minus edge of the sampled beat)
+   * - ``stream_from_ns``, ``stream_to_ns``
+     - workload
+     - window from the first result beat of the stream to its last key, in which the slice runs at full rate
+   * - ``shift_from_ns``, ``shift_to_ns``
+     - shift
+     - window in which ``scan_en`` is high and ``scan_in`` toggles
+
+Scan chains
+-----------
+
+In the RTL the chains are not stitched and ``scan_out`` is low, so the shift run requires the result outputs to stay zero and the tables to be unchanged afterwards. When ``scan_out`` is seen high in the shift run, the chains are taken as stitched. The result outputs in the test modes then carry chain data and are not judged, and after the reset the bench writes every table again before it searches, because scan data may have reached the pipeline. The root registers are written again in both cases, since scan leaves the contents of flops undefined.
+
+Not covered
+-----------
+
+- Saturation of the discard count at 65,535 needs 65,536 discarded beats, which is beyond the run-time budget of the bench. The count is checked up to a few hundred.
+- RULES below 256, since the bench overrides no parameter.
+- Capture mode beyond the capture edges at each change of mode, and the contents of the scan chains. The scan shift simulation covers the chains.
+- Row read-back is a sample (four rows per stage and bank in the tables run, four more in the shift run). Every row is written, and searches reach the rest.
+- R7 to R10 concern timing, clock trees and area, and are covered by sign-off runs.
