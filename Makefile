@@ -3,6 +3,7 @@ THREADS ?= 4
 BUILD ?= build
 CLOCK_PERIOD ?= 941
 SDC_FILE ?= constraints/$(LEVEL)_func.sdc
+SDC_SOURCES := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc $(dir $(SDC_FILE))*.tcl)
 
 BUILD_DIR := $(BUILD)/$(LEVEL)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -25,9 +26,9 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 
 # content stamps
-# a stamp holds the hash of its stage's input files and settings and is rewritten only when that
-# hash changes, and stages depend on stamps rather than file dates, so a fresh checkout of the
-# same files rebuilds nothing
+# a stamp holds the hash of its stage's inputs (scripts, sources, settings and the previous
+# stage's output) and is rewritten only when that hash changes, and stages depend on stamps rather
+# than file dates, so a fresh checkout of the same files rebuilds nothing
 define stamp
 	@mkdir -p $(@D)
 	@{ echo '$(2)'; sha256sum $(1); } > $@.list && sha256sum < $@.list > $@.next
@@ -52,28 +53,28 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 
 # scan flop swap
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/synth.stamp $(BLOCK_VIEWS) flow/scan_swap.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(BLOCK_VIEWS) flow/scan_swap.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/1_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(call run,1_scan,$(OPENROAD) flow/scan_swap.tcl)
 
 # floorplan, with the level's own script
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_scan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/scan.stamp flow/$(LEVEL)/floorplan.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/1_scan.odb flow/$(LEVEL)/floorplan.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(call run,2_floorplan,$(OPENROAD) flow/$(LEVEL)/floorplan.tcl)
 
 # power grid, with the level's own script
 $(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/floorplan.stamp flow/$(LEVEL)/pdn.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/$(LEVEL)/pdn.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(call run,3_pdn,$(OPENROAD) flow/$(LEVEL)/pdn.tcl)
 
 # placement
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/pdn.stamp $(SDC_FILE) flow/place.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(SDC_SOURCES) flow/place.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)

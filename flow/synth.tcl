@@ -22,10 +22,17 @@ foreach lib [concat $libs $sram_libs] {
 }
 
 # elaborate
-# hardened blocks of the level stay black boxes
+# hardened blocks of the level stay black boxes, and lose the parameters that elaboration gives
+# their instances, which the netlist readers of the later stages refuse
 set blackbox_args [concat {*}[lmap block $blocks {list --blackboxed-module $block}]]
 read_slang --top $level --ignore-assertions -j $thread_count {*}$blackbox_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
+foreach block $blocks {
+  set dump [tee -q -s result.string dump t:$block]
+  foreach name [lsort -unique [lmap {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {set name}]] {
+    setparam -unset $name t:$block
+  }
+}
 setattr -set keep 1 $level/w:scan_enable
 
 # generic synthesis
