@@ -44,7 +44,7 @@ Runs
      - Beats one edge after an accepted beat, reserved kinds, tables 7 to 15, stage 15 of table 0, a write of table 6 and a read of table 1, each followed by reads that show discarded writes had no effect. Count reads just after a discard and just before one, fields that a table ignores (stage 15 of tables 1 to 6 among them), random beats one to three cycles apart, and beats during reset.
      - R5
    * - shift
-     - ``test_mode`` and ``scan_en`` high with ``clk`` at 1.0 ns (``+test_clk_ns``) for 300 shift cycles, with half of ``scan_in`` toggling once per shift cycle. ``scan_phase`` first rises at the first edge, then every five edges for one edge, and no result beat appears. Back in functional mode after a reset, a sample of the stage rows, all begin values and 64 actions are read back, and searches run on all engines.
+     - ``test_mode`` and ``scan_en`` high with ``clk`` at 1.0 ns (``+test_clk_ns``) for 300 shift cycles, with half of ``scan_in`` toggling once per shift cycle. ``scan_phase`` first rises at the first edge, then every five edges for one edge. No result beat appears in the first 150 shift cycles. In the second half a row write and an action write to each bank are presented, each held for one shift cycle, and none of them may reach its table. Back in functional mode after a reset, those entries, a sample of the stage rows, all begin values and 64 actions are read back, and searches run on all engines.
      - R6
 
 Figures
@@ -73,7 +73,7 @@ Figures
 Scan chains
 -----------
 
-In the RTL the chains are not stitched and ``scan_out`` is low, so the shift run requires the result outputs to stay zero and the tables to be unchanged afterwards. When ``scan_out`` is seen high in the shift run, the chains are taken as stitched. The result outputs in the test modes then carry chain data and are not judged, and after the reset the bench writes every table again before it searches, because scan data may have reached the pipeline. The root registers are written again in both cases, since scan leaves the contents of flops undefined.
+In the RTL the chains are not stitched and ``scan_out`` is low, so the shift run requires the result outputs to stay zero until the first beat of the shift and the tables to be unchanged afterwards. The contract defines no result for a beat in the test modes, so the result outputs are not judged after that beat. When ``scan_out`` is seen high in the shift run, the chains are taken as stitched. The result outputs in the test modes then carry chain data and are not judged, and after the reset the bench writes every table again before it searches, because scan data may have reached the pipeline. The root registers are written again in both cases, since scan leaves the contents of flops undefined.
 
 Not covered
 -----------

@@ -256,6 +256,7 @@ module acl_slice_tb;
 
     // test modes
     int shift_result_edges;
+    bit judge_test_outputs;
     int first_shift_result_edge;
     logic [35:0] scan_out_ones;
     logic [35:0] scan_out_zeros;
@@ -267,7 +268,7 @@ module acl_slice_tb;
         fail($sformatf("test edge %0d: scan_phase %b, expected %b", test_edge_count, port.scan_phase, phase));
       scan_out_ones |= port.scan_out;
       scan_out_zeros |= ~port.scan_out;
-      if (!outputs_idle()) begin
+      if (judge_test_outputs && !outputs_idle()) begin
         if (shift_result_edges == 0)
           first_shift_result_edge = test_edge_count;
         shift_result_edges++;
@@ -545,7 +546,7 @@ module acl_slice_tb;
         return write_beat(TABLE_ACTION, bank, 0, 0, $urandom_range(255, 0), random64());
       if (pick < 58) begin
         index = $urandom_range(255, 1);
-        low = int'(model.begin_value[bank % 2][index - 1]) + 1;
+        low = index == 1 ? 1 : int'(model.begin_value[bank % 2][index - 1]) + 1;
         high = index == 255 ? 65535 : int'(model.begin_value[bank % 2][index + 1]) - 1;
         value = high >= low ? 16'($urandom_range(high, low)) : model.begin_value[bank % 2][index];
         return write_beat(TABLE_SOURCE_BEGIN + bank % 2, 0, 0, 0, index, 64'(value));
@@ -963,14 +964,14 @@ module acl_slice_tb;
       int high;
       port_select = $urandom_range(1, 0);
       index = $urandom_range(255, 1);
-      low = int'(model.begin_value[port_select][index - 1]) + 1;
+      low = index == 1 ? 1 : int'(model.begin_value[port_select][index - 1]) + 1;
       high = index == 255 ? 65535 : int'(model.begin_value[port_select][index + 1]) - 1;
       return write_beat(TABLE_SOURCE_BEGIN + port_select, 0, 0, 0, index,
                         64'(high >= low ? $urandom_range(high, low) : model.begin_value[port_select][index]));
     endfunction
 
     // write, search or read at a given distance before reset
-    task automatic reset_trial(int focus, int distance, int stage, int entry, int queued_writes);
+    task automatic reset_trial(int focus, int distance, int stage, int entry, int queued_writes, int port_choice);
       int bank;
       int lane;
       int index;
@@ -990,7 +991,7 @@ module acl_slice_tb;
       lane = $urandom_range(3, 0);
       index = $urandom_range(RULES - 1, 0);
       row = $urandom_range(ROWS - 1, 0);
-      port_select = $urandom_range(1, 0);
+      port_select = port_choice < 0 ? $urandom_range(1, 0) : port_choice;
       if (entry < 0)
         entry = $urandom_range(255, 1);
       port_number = model.begin_value[port_select][entry];
@@ -1032,7 +1033,14 @@ module acl_slice_tb;
             FOCUS_SEARCH:
               data = mixed_search(50);
             default:
-              data = read_beat(TABLE_ACTION, bank, 0, 0, index);
+              case ($urandom_range(5, 0))
+                0: data = read_beat(TABLE_ROW, bank, $urandom_range(STAGES - 1, 0), lane, row);
+                1: data = read_beat(TABLE_ENABLE, bank, 0, lane, 0);
+                2: data = read_beat(TABLE_ACTION, bank, 0, 0, index);
+                3: data = read_beat(TABLE_SOURCE_BEGIN, 0, 0, 0, entry);
+                4: data = read_beat(TABLE_DESTINATION_BEGIN, 0, 0, 0, entry);
+                default: data = read_beat(TABLE_DISCARD, 0, 0, 0, 0);
+              endcase
           endcase
         end else if ((focus_edge - edge_number) % 2 == 0) begin
           valid = 1'b1;
@@ -1128,27 +1136,31 @@ module acl_slice_tb;
       program_enables();
 
       // accesses cut by reset at the contract's edges
-      for (int distance = -2; distance <= 2; distance++)
-        reset_trial(FOCUS_BEGIN, distance, 0, -1, 0);
-      reset_trial(FOCUS_BEGIN, -1, 0, 128, 0);
-      reset_trial(FOCUS_BEGIN, -2, 0, 128, 0);
-      reset_trial(FOCUS_BEGIN, 2, 0, -1, 3);
-      reset_trial(FOCUS_BEGIN, -1, 0, -1, 4);
-      reset_trial(FOCUS_STAGING, 9, 0, -1, 0);
-      reset_trial(FOCUS_STAGING, 8, 0, -1, 0);
+      for (int port_select = 0; port_select < 2; port_select++) begin
+        for (int distance = -2; distance <= 3; distance++)
+          reset_trial(FOCUS_BEGIN, distance, 0, -1, 0, port_select);
+        reset_trial(FOCUS_BEGIN, -1, 0, 128, 0, port_select);
+        reset_trial(FOCUS_BEGIN, -2, 0, 128, 0, port_select);
+        reset_trial(FOCUS_BEGIN, 2, 0, -1, 3, port_select);
+        reset_trial(FOCUS_BEGIN, -1, 0, -1, 4, port_select);
+      end
+      reset_trial(FOCUS_STAGING, 9, 0, -1, 0, -1);
+      reset_trial(FOCUS_STAGING, 8, 0, -1, 0, -1);
       for (int pick = 0; pick < 4; pick++) begin
         stage = pick == 0 ? 0 : pick == 1 ? STAGES - 1 : $urandom_range(STAGES - 1, 0);
-        reset_trial(FOCUS_ROW, 10 + stage, stage, -1, 0);
-        reset_trial(FOCUS_ROW, 9 + stage, stage, -1, 0);
+        reset_trial(FOCUS_ROW, 10 + stage, stage, -1, 0, -1);
+        reset_trial(FOCUS_ROW, 9 + stage, stage, -1, 0, -1);
       end
-      reset_trial(FOCUS_ACTION, 29, 0, -1, 0);
-      reset_trial(FOCUS_ACTION, 28, 0, -1, 0);
-      reset_trial(FOCUS_ENABLE, 9, 0, -1, 0);
-      reset_trial(FOCUS_ENABLE, 8, 0, -1, 0);
-      reset_trial(FOCUS_SEARCH, 31, 0, -1, 0);
-      reset_trial(FOCUS_SEARCH, 30, 0, -1, 0);
-      reset_trial(FOCUS_READ, 31, 0, -1, 0);
-      reset_trial(FOCUS_READ, 30, 0, -1, 0);
+      reset_trial(FOCUS_ACTION, 29, 0, -1, 0, -1);
+      reset_trial(FOCUS_ACTION, 28, 0, -1, 0, -1);
+      reset_trial(FOCUS_ENABLE, 9, 0, -1, 0, -1);
+      reset_trial(FOCUS_ENABLE, 8, 0, -1, 0, -1);
+      reset_trial(FOCUS_SEARCH, 31, 0, -1, 0, -1);
+      reset_trial(FOCUS_SEARCH, 30, 0, -1, 0, -1);
+      for (int distance = -2; distance <= 31; distance += $urandom_range(5, 1))
+        reset_trial(FOCUS_READ, distance, 0, -1, 0, -1);
+      reset_trial(FOCUS_READ, 31, 0, -1, 0, -1);
+      reset_trial(FOCUS_READ, 30, 0, -1, 0, -1);
       search_stream(100, 50);
     endtask
 
@@ -1261,10 +1273,21 @@ module acl_slice_tb;
       real shift_from;
       real shift_to;
       bit stitched;
+      logic [127:0] shift_beats [$];
+      int shift_beat;
       rules.generate_rules(55, 20);
       program_all(1'b0);
       program_enables();
       search_stream(100, 50);
+
+      // SRAM writes presented in the second half of the shift, none of which may reach its table
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int lane = 0; lane < 4; lane++)
+          send(write_beat(TABLE_STAGING, bank, 0, lane, 0, random64()));
+        shift_beats.push_back(write_beat(TABLE_ROW, bank, $urandom_range(STAGES - 1, 0), 0,
+                                         $urandom_range(ROWS - 1, 0), '0));
+        shift_beats.push_back(write_beat(TABLE_ACTION, bank, 0, 0, $urandom_range(RULES - 1, 0), random64()));
+      end
       idle(LATENCY + 3);
 
       // scan_en stays low while test_mode changes, so each domain's first edge captures
@@ -1277,10 +1300,20 @@ module acl_slice_tb;
       tick(1'b0, '0);
       drive_scan_en = 1'b1;
       shift_from = $realtime;
+      shift_beat = 0;
       for (int cycle = 0; cycle < 5 * SHIFT_CYCLES; cycle++) begin
         if (cycle % 5 == 0)
           drive_scan_in = drive_scan_in ^ TOGGLE_BITS;
-        tick(1'b0, '0);
+        // each beat is held for one shift cycle, and from the first one on the result outputs are
+        // not judged, as the contract defines no results in test mode
+        if (cycle >= 5 * SHIFT_CYCLES / 2 && cycle % 15 < 5 && shift_beat < shift_beats.size()) begin
+          judge_test_outputs = 1'b0;
+          tick(1'b1, shift_beats[shift_beat]);
+          if (cycle % 15 == 4)
+            shift_beat++;
+        end else begin
+          tick(1'b0, '0);
+        end
       end
       shift_to = $realtime;
       drive_scan_en = 1'b0;
@@ -1315,6 +1348,15 @@ module acl_slice_tb;
         model.forget_all();
         program_all(1'b0);
       end else begin
+        foreach (shift_beats[i]) begin
+          if (shift_beats[i][123:120] == TABLE_ROW) begin
+            for (int lane = 0; lane < 4; lane++)
+              send(read_beat(TABLE_ROW, shift_beats[i][117:116], shift_beats[i][115:112], lane,
+                             shift_beats[i][101:96]));
+          end else begin
+            send(read_beat(TABLE_ACTION, shift_beats[i][117:116], 0, 0, shift_beats[i][103:96]));
+          end
+        end
         read_back_sample(4, 64);
         for (int port_select = 0; port_select < 2; port_select++)
           for (int index = 0; index < ENTRIES; index++)
@@ -1352,6 +1394,7 @@ module acl_slice_tb;
       foreach (stream_bank_hits[bank])
         stream_bank_hits[bank] = 0;
       shift_result_edges = 0;
+      judge_test_outputs = 1'b1;
       first_shift_result_edge = 0;
       scan_out_ones = '0;
       scan_out_zeros = '0;
