@@ -45,7 +45,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=workload +seed=3",
+      "+test=tables +seed=4",
+      "+test=tables +seed=11",
+      "+test=interleave +seed=5",
+      "+test=interleave +seed=6",
+      "+test=interleave +seed=12",
+      "+test=reset +seed=7",
+      "+test=reset +seed=8",
+      "+test=discard +seed=9",
+      "+test=shift +seed=10 +test_clk_ns=1.0"
     ],
     "instance": "dut.u_bank0"
   },

@@ -156,7 +156,7 @@ module ingress (
   assign slot_tag = search ? word_q[105:104] : 2'd0;
   assign slot_config = {operation, stage_q, lane_q};
   assign slot_payload[71:64] = search ? word_q[71:64] : word_q[103:96];
-  assign slot_payload[63:16] = word_q[63:16];
+  assign slot_payload[63:16] = (search || !crosses_bank_zero) ? word_q[63:16] : '0;
 
   // the count is taken here, as it stood when the read was sampled
   always_comb begin
