@@ -22,6 +22,15 @@ sdc = ["constraints/acl_bank_capture.sdc"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
+# the bench runs the whole slice around u_bank0, so the top's macros need their models too
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
