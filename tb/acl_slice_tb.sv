@@ -1349,12 +1349,12 @@ module acl_slice_tb;
         program_all(1'b0);
       end else begin
         foreach (shift_beats[i]) begin
-          if (shift_beats[i][123:120] == TABLE_ROW) begin
+          if (int'(shift_beats[i][123:120]) == TABLE_ROW) begin
             for (int lane = 0; lane < 4; lane++)
-              send(read_beat(TABLE_ROW, shift_beats[i][117:116], shift_beats[i][115:112], lane,
-                             shift_beats[i][101:96]));
+              send(read_beat(TABLE_ROW, int'(shift_beats[i][117:116]), int'(shift_beats[i][115:112]), lane,
+                             int'(shift_beats[i][101:96])));
           end else begin
-            send(read_beat(TABLE_ACTION, shift_beats[i][117:116], 0, 0, shift_beats[i][103:96]));
+            send(read_beat(TABLE_ACTION, int'(shift_beats[i][117:116]), 0, 0, int'(shift_beats[i][103:96])));
           end
         end
         read_back_sample(4, 64);
