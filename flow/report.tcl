@@ -64,23 +64,23 @@ proc report_stage {stage {with_timing 0}} {
     set external {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 500 \
                         -endpoint_path_count 1 -sort_by_slack] {
-      set cells 0
+      set stages 0
       foreach point [get_property $path_end points] {
         if {[get_property [get_property $point pin] direction] eq "output"} {
-          incr cells
+          incr stages
         }
       }
       set start [get_full_name [get_property $path_end startpoint]]
       set end [get_full_name [get_property $path_end endpoint]]
-      set line [format "  %8.1f %3d  %s -> %s" [get_property $path_end slack] $cells $start $end]
+      set line [format "  %8.1f %3d  %s -> %s" [get_property $path_end slack] $stages $start $end]
       if {[string match */* $start] && [string match */* $end]} {
         lappend internal $line
       } else {
         lappend external $line
       }
     }
-    lappend lines "worst internal paths (slack ps, cells, start -> end):" {*}[lrange $internal 0 9]
-    lappend lines "worst port paths (slack ps, cells, start -> end):" {*}[lrange $external 0 9]
+    lappend lines "worst internal paths (slack ps, stages, start -> end):" {*}[lrange $internal 0 9]
+    lappend lines "worst port paths (slack ps, stages, start -> end):" {*}[lrange $external 0 9]
   }
 
   puts $report [join $lines \n]
