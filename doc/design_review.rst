@@ -21,7 +21,7 @@ The plan of the slice was reviewed before design work by working concrete cases 
      - No beat wrote the rule enables, so every search missed after reset. An enable covers a rule, not a row, so a rule enabled before all 960 of its row bits were written could hit on a random bit. Rule 0, written only at row 9 of stage 2, hit on chunk 2 = 5.
      - medium
      - Enables are written and read 64 bits per beat and cleared by reset. A rule's enable is set only after all 64 rows of all 15 stages hold its bits, and cleared before the rule is rewritten.
-     - tables run (enables read back, a search before and after enabling), interleave run (a rule rewritten between searches with its enable clear)
+     - tables run (enables read back, a search before and after enabling, a rule rewritten while its enable is clear)
    * - R3
      - The root register was reset while the SRAM copies kept entry 128. With begin values of 256 i, port 80 after a reset was coded as interval 128 (Gray 0xC0) instead of 0, while a read of entry 128 still gave 0x8000.
      - high
