@@ -1,0 +1,457 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+load_stage 4_stitch {slow fast}
+read_constraints
+set_parasitics_model
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# sram clock pins off the tree
+# The tree builder would put the srams on a tree of their own, apart from their registers, so
+# their clock pins are taken off here and hung on the finished tree below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+
+# trunk
+# The clock enters the left edge at mid height. A binary tree of buffers up and down the middle
+# of the cell strip gives each band of about 90 um a tap at the same wire length from the root,
+# and the clock gates and ungated registers of each band hang on its tap. Groups that talk to
+# each other lie in the same band or the next, so their clock paths part late and little of the
+# latency is left to on-chip variation.
+set core [$block getCoreArea]
+set strip_right [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_right [expr {min($strip_right, [[$inst getBBox] xMin])}]
+  }
+}
+set trunk_x [expr {([$core xMin] + $strip_right) / 2}]
+set core_height [expr {double([$core dy])}]
+set tap_level [expr {int(ceil(log($core_height / $dbu / 100.0) / log(2)))}]
+set trunk_master [[ord::get_db] findMaster BUFx16f$primary_suffix]
+set clock_net [[$block findBTerm clk] getNet]
+set parents [list $clock_net]
+for {set tier 0} {$tier <= $tap_level} {incr tier} {
+  set count [expr {1 << $tier}]
+  set nets {}
+  for {set i 0} {$i < $count} {incr i} {
+    set name clock_trunk_${tier}_$i
+    set buffer [odb::dbInst_create $block $trunk_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $parents [expr {$i / 2}]]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $trunk_x [expr {int([$core yMin] + (2 * $i + 1) * $core_height / (2 * $count))}]
+    $buffer setPlacementStatus PLACED
+    lappend nets $net
+  }
+  set parents $nets
+}
+set taps $parents
+
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+    lappend sinks $iterm
+  }
+}
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set band [expr {int((([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) * [llength $taps] / $core_height)}]
+  $iterm disconnect
+  $iterm connect [lindex $taps [expr {max(0, min($band, [llength $taps] - 1))}]]
+}
+utl::info FLW 65 "[llength $sinks] clock sinks on [llength $taps] taps"
+
+# trees below the clock gates
+# A tap drives its few sinks directly. Only the gated nets are named, so that the trunk is kept.
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set clock_buffers [lmap size {4 8 12} {string cat BUFx$size $primary_suffix}]
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# sta pin of an odb pin
+proc sta_pin {iterm} {
+  sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# clock nets above a pin, nearest first, up to the nearest clock gate
+proc ungated_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      lappend nets $net
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set nets {}
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      lappend nets $net
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+
+# group of a register: its nearest clock gate, or its leaf net where no gate lies above it
+proc clock_group {iterm} {
+  set leaf [$iterm getNet]
+  set net $leaf
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list net $leaf]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [list gate $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# mean latency of each group at SS
+# Ungated groups are named by their first register, since their leaf net changes as delay goes in.
+proc group_latency {} {
+  global groups
+  estimate_parasitics -placement
+  set members {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getNet] eq "NULL" || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    dict lappend members [clock_group $iterm] $pin
+  }
+  set latency {}
+  set groups {}
+  dict for {group pins} $members {
+    lassign $group kind object
+    if {$kind eq "gate"} {
+      set name [$object getName]
+      set pins [list [sta_pin [$object findITerm CLK]]]
+    } else {
+      set name [lindex [lsort [lmap pin $pins {get_full_name $pin}]] 0]
+    }
+    set values [lmap pin [dict get $members $group] {get_property $pin arrival_max_rise}]
+    dict set latency $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set groups $name $pins
+  }
+  return $latency
+}
+
+# clock balance
+# The tree builder leaves the groups under the clock gates up to 90 ps apart at SS, while each
+# group is tight. Delay buffers in front of the early gates, and in front of early ungated
+# registers, bring every group at or just above the latest one. This keeps the 256-bit stage
+# vectors, whose paths are short, out of hold repair. What a buffer gives differs with its place,
+# so the first pass goes part of the way, and the gain it shows sets the later passes.
+set chains {}
+set sizes {}
+set gains {}
+set changed {}
+set previous {}
+set target ""
+for {set pass 0} {$pass < 6} {incr pass} {
+  set latency [group_latency]
+  if {$target eq ""} {
+    set initial $latency
+    set target [tcl::mathfunc::max {*}[dict values $latency]]
+  }
+  dict for {name count} $changed {
+    dict set gains $name [expr {max(([dict get $latency $name] - [dict get $previous $name]) / $count, 5.0)}]
+  }
+  set values [dict values $latency]
+  utl::info FLW 60 [format "balance pass %d: %d groups from %.1f to %.1f ps at SS" \
+    $pass [dict size $latency] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+
+  set changed {}
+  dict for {name value} $latency {
+    set error [expr {$target - $value}]
+    if {$error < 5.0} {
+      continue
+    }
+    set pins [dict get $groups $name]
+    if {![dict exists $sizes $name]} {
+      dict set sizes $name [expr {[llength $pins] <= 2 ? 2 : ([llength $pins] <= 6 ? 4 : 8)}]
+    }
+    if {[dict exists $gains $name]} {
+      set count [expr {max(1, int(ceil($error / [dict get $gains $name] - 0.2)))}]
+    } else {
+      set count [expr {max(1, int(0.6 * $error / 30.0))}]
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      set x [expr {$x + double($pin_x) / $dbu / [llength $pins]}]
+      set y [expr {$y + double($pin_y) / $dbu / [llength $pins]}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx[dict get $sizes $name]_ASAP7_75t_R -load_pins $pins \
+        -location [list $x $y] -buffer_name clock_balance_ -net_name clock_balance_
+      dict lappend chains $name [[net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+    }
+    dict set changed $name $count
+  }
+  set previous $latency
+  if {[dict size $changed] == 0} {
+    break
+  }
+}
+
+# balance trim
+# A buffer gives 25 to 40 ps at SS, and the groups end up to that much above the target. The last
+# buffer of each chain is then tried in each threshold voltage, which takes 8 to 25 ps off, and
+# the one nearest the target is kept.
+set db [ord::get_db]
+set trials {}
+foreach vt {R L SL} {
+  dict for {name buffers} $chains {
+    [lindex $buffers end] swapMaster [$db findMaster BUFx[dict get $sizes $name]_ASAP7_75t_$vt]
+  }
+  dict set trials $vt [group_latency]
+}
+
+# A chain that leaves its group further from the target than it was is taken out again.
+set buffer_count 0
+dict for {name buffers} $chains {
+  set best R
+  foreach vt {L SL} {
+    if {abs([dict get $trials $vt $name] - $target) < abs([dict get $trials $best $name] - $target)} {
+      set best $vt
+    }
+  }
+  if {abs([dict get $trials $best $name] - $target) <= abs([dict get $initial $name] - $target)} {
+    [lindex $buffers end] swapMaster [$db findMaster BUFx[dict get $sizes $name]_ASAP7_75t_$best]
+    incr buffer_count [llength $buffers]
+    continue
+  }
+  set source [[[lindex $buffers 0] findITerm A] getNet]
+  set output [[[lindex $buffers end] findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+set values [dict values [group_latency]]
+utl::info FLW 61 [format "balanced: %d groups from %.1f to %.1f ps at SS, %d delay buffers" \
+  [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $buffer_count]
+
+# sram clocks
+# Each sram clock pin gets a buffer of its own, fed from the deepest ungated clock net above most
+# of the registers that drive its inputs, so that the delay of their gates and leaf buffers goes
+# on the register side. The buffer keeps the pin's 25 fF off the balanced nets. The offset must
+# be at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps at FF, which is 32 ps for a clock-to-output c
+# of 35 ps and an unshared latency x of 50 ps. The buffer is reckoned at 20 ps, 10 ps is kept in
+# hand for routing, and a net that leaves less is passed over for its parent.
+set minimum_offset 42.0
+set buffer_allowance 20.0
+set coverage 0.9
+set offsets {}
+estimate_parasitics -placement
+foreach sram_pin $sram_pins {
+  set sram [$sram_pin getInst]
+  set loads {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $iterm ne $sram_pin} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  set registers [lsort -unique [lmap pin [get_fanin -to $loads -startpoints_only -flat] {sta::sta_to_db_pin $pin}]]
+
+  set covered {}
+  set earliest {}
+  foreach register $registers {
+    set arrival [get_property [sta_pin $register] arrival_min_rise]
+    foreach net [ungated_nets $register] {
+      dict incr covered $net
+      if {![dict exists $earliest $net] || $arrival < [dict get $earliest $net]} {
+        dict set earliest $net $arrival
+      }
+    }
+  }
+  set candidates {}
+  dict for {net count} $covered {
+    set driver [net_driver $net]
+    if {$count < $coverage * [llength $registers] || $driver eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [sta_pin $driver] arrival_min_rise]
+    lappend candidates [list $net $arrival [expr {[dict get $earliest $net] - $arrival - $buffer_allowance}]]
+  }
+  set chosen ""
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {[lindex $candidate 2] >= $minimum_offset} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 64 "no clock net gives [$sram getName] an offset of $minimum_offset ps"
+  }
+
+  set name sram_clock_[llength $offsets]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $chosen 0]
+  [$buffer findITerm Y] connect $net
+  $sram_pin connect $net
+  set box [$sram_pin getBBox]
+  $buffer setLocation [expr {[$box xMin] - 2 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend offsets [list [$sram getName] [[lindex $chosen 0] getName] $registers]
+}
+
+estimate_parasitics -placement
+
+# offsets at FF
+# Registers below the sram's net are its own; the others part from it higher up the trunk.
+set lines {}
+foreach entry $offsets {
+  lassign $entry sram_name net_name registers
+  set sram_pin [[$block findInst $sram_name] findITerm clk]
+  set sram_arrival [get_property [sta_pin $sram_pin] arrival_min_rise]
+  set sram_nets [ungated_nets $sram_pin]
+  set net [$block findNet $net_name]
+  set own {}
+  set other {}
+  foreach register $registers {
+    set arrival [get_property [sta_pin $register] arrival_min_rise]
+    set nets [ungated_nets $register]
+    foreach shared $nets {
+      if {[lsearch -exact $sram_nets $shared] >= 0} {
+        break
+      }
+    }
+    set driver [net_driver $shared]
+    set common [expr {$driver eq "NULL" ? 0.0 : [get_property [sta_pin $driver] arrival_min_rise]}]
+    set figures [list [expr {$arrival - $sram_arrival}] [expr {$sram_arrival - $common}]]
+    if {[lsearch -exact $nets $net] >= 0} {
+      lappend own $figures
+    } else {
+      lappend other $figures
+    }
+  }
+  set line [format "%-32s %3d own registers: offset from %5.1f, unshared up to %5.1f ps" \
+    [string map {\\ {}} $sram_name] [llength $own] \
+    [tcl::mathfunc::min {*}[lmap figures $own {lindex $figures 0}]] \
+    [tcl::mathfunc::max {*}[lmap figures $own {lindex $figures 1}]]]
+  if {[llength $other] > 0} {
+    append line [format "; %d others: offset from %5.1f, unshared up to %5.1f ps" [llength $other] \
+      [tcl::mathfunc::min {*}[lmap figures $other {lindex $figures 0}]] \
+      [tcl::mathfunc::max {*}[lmap figures $other {lindex $figures 1}]]]
+  }
+  lappend lines $line
+}
+utl::info FLW 62 "sram clocks at FF:\n[join $lines \n]"
+
+# constraints with the built tree
+# Port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# repair
+# Setup is repaired at SS and hold at FF, with both corners loaded.
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# shift paths
+# The functional constraints hold test_mode low, which makes the scan enable a constant. Its net,
+# 5,800 scan enables on one buffer, is then left alone by repair_design, and the scan inputs are
+# not timed. Both are repaired with test_mode high. The shift clock reaches the flops through the
+# same tree, and a hold check does not depend on the period.
+set test_mode [get_ports test_mode]
+unset_case_analysis $test_mode
+set_case_analysis 1 $test_mode
+repair_design
+repair_timing -hold -hold_margin 10
+unset_case_analysis $test_mode
+set_case_analysis 0 $test_mode
+
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# tree figures
+# Clock gates and srams are left out, since their arrivals are early by design.
+set lines {}
+foreach corner {slow fast} side {max min} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend arrivals [get_property $pin arrival_${side}_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  lappend lines [format "%s: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $corner \
+    [lindex $arrivals 0] [lindex $arrivals end] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# hold buffer share
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+lappend lines [format "hold buffers: %d, %.1f um2, %.2f%% of cell area" $hold_count $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}]]
+utl::info FLW 63 "clock tree of $level:\n[join $lines \n]"
+set report [open $build_dir/reports/5_cts_tree.rpt w]
+puts $report [join $lines \n]
+close $report
+
+report_stage 5_cts 1
+save_stage 5_cts
