@@ -82,4 +82,49 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 clean:
 	rm -rf $(BUILD_DIR)
 
+# continuous integration, the README's test command
+# Each check leaves NAME.pass only when it succeeds, and the last line counts them.
+CHECK_DIR := $(BUILD)/check
+CHECKS := model units formal bench-acl_bank bench-acl_slice flow-acl_bank early-acl_slice
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+define checked
+	@mkdir -p $(CHECK_DIR)
+	@echo "check $(1): started"
+	@{ $(2); } > $(CHECK_DIR)/$(1).log 2>&1 && touch $(CHECK_DIR)/$(1).pass && echo "check $(1): passed" \
+	  || { tail -n 40 $(CHECK_DIR)/$(1).log; echo "check $(1): FAILED, log in $(CHECK_DIR)/$(1).log"; exit 1; }
+endef
+
+.PHONY: check $(addprefix check-,$(CHECKS))
+check:
+	@rm -rf $(CHECK_DIR)
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix check-,$(CHECKS)); status=$$?; \
+	  passed=$$(ls $(CHECK_DIR)/*.pass 2>/dev/null | wc -l); \
+	  echo "check: $$passed passed, $$(( $(words $(CHECKS)) - passed )) failed"; \
+	  test $$passed -eq $(words $(CHECKS)) && test $$status -eq 0
+
+check-model:
+	$(call checked,model,python3 -m pytest -q model)
+
+check-units:
+	$(call checked,units,bash tests/bank/run.sh && bash tests/top/run.sh && bash tests/encoder/run.sh && bash tests/scan_enable/run.sh)
+
+check-formal:
+	$(call checked,formal,bash tests/encoder/prove.sh)
+
+check-bench-acl_bank:
+	$(call checked,bench-acl_bank,signoff run signoff/acl_bank.toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(CHECK_DIR)/signoff-acl_bank)
+
+check-bench-acl_slice:
+	$(call checked,bench-acl_slice,signoff run signoff/acl_slice.toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(CHECK_DIR)/signoff-acl_slice)
+
+check-flow-acl_bank:
+	$(call checked,flow-acl_bank,$(MAKE) --no-print-directory place LEVEL=acl_bank \
+	  && signoff run signoff/acl_bank.toml --early $(BUILD)/acl_bank/4_place.odb -j 2 --out $(CHECK_DIR)/early-acl_bank \
+	  && openroad -python -exit tests/floorplan/check_floorplan.py acl_bank $(BUILD)/acl_bank/4_place.odb)
+
+check-early-acl_slice:
+	$(call checked,early-acl_slice,$(MAKE) --no-print-directory synth LEVEL=acl_slice \
+	  && signoff run signoff/acl_slice.toml --early $(BUILD)/acl_slice/1_synth.v -j 2 --out $(CHECK_DIR)/early-acl_slice)
+
 FORCE:

@@ -86,12 +86,15 @@ def check_bank(block):
     judge("sram column", same_x and flush and abutting and [stage for stage, _ in stages] == list(range(15)),
           f"one x: {same_x}, flush right: {flush}, stage 0 on top and abutting downward: {abutting}")
 
-    # keep-out beside the column
+    # keep-out beside the column, over the column's height
     column_left = min(box.xMin() for box in boxes)
+    column_bottom = min(box.yMin() for box in boxes)
+    column_top = max(box.yMax() for box in boxes)
     crowding = [inst.getName() for inst in insts
                 if not inst.getMaster().isBlock() and inst.isPlaced()
                 and inst.getBBox().xMax() > column_left - MACRO_HALO_UM * block.getDbUnitsPerMicron()
-                and inst.getBBox().xMin() < column_left]
+                and inst.getBBox().xMin() < column_left
+                and inst.getBBox().yMax() > column_bottom and inst.getBBox().yMin() < column_top]
     judge("sram keep-out", not crowding,
           f"{len(crowding)} cells within {MACRO_HALO_UM} um left of the column" + (f" ({crowding[0]})" if crowding else ""))
 
