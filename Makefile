@@ -18,7 +18,7 @@ export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: synth scan floorplan pdn place clean FORCE
+.PHONY: synth scan floorplan pdn place picture clean FORCE
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/1_scan.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -81,6 +81,18 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# layout picture of a stage, for runs/
+STAGE ?= 4_place
+PICTURE_HEIGHT ?= 800
+picture: $(BUILD_DIR)/$(STAGE).odb
+	@echo 'read_db $(BUILD_DIR)/$(STAGE).odb' > $(BUILD_DIR)/picture.tcl
+	@echo 'write_def $(BUILD_DIR)/$(STAGE).def' >> $(BUILD_DIR)/picture.tcl
+	@openroad -exit -no_init $(BUILD_DIR)/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+	@size=$$(openroad -python -exit flow/die_ratio.py $(BUILD_DIR)/$(STAGE).odb $(PICTURE_HEIGHT) 2>/dev/null | tail -n 1); \
+	  BLOCK_LEFS="$(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef)" klayout -zz -r flow/picture.py \
+	  -rd def_path=$(BUILD_DIR)/$(STAGE).def -rd out=$(BUILD_DIR)/$(STAGE).png $$size
+	@echo "$(BUILD_DIR)/$(STAGE).png"
 
 # continuous integration, the README's test command
 # Each check leaves NAME.pass only when it succeeds, and the last line counts them.
