@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 30 ps setup uncertainty, from the flow's own report at the stage reached. Every SRAM figure rests on the macros' typical-only views and is an estimate. Hold, overflow and DRC are given once the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - bank-place-1
+     - acl_bank
+     - placement
+     - +80.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,929 (17,088 synthesized)
+     - 54.58%
+     - `bank-place-1.rst`
