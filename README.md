@@ -1,0 +1,55 @@
+# barbel-acl
+
+An SRAM-based ingress ACL classifier slice in ASAP7 at 1.0625 GHz (941 ps). The slice takes one IPv4 search key every two cycles from a 128-bit key bus, encodes both L4 ports by binary search over begin-value tables ("LOP_RE: Range Encoding for Low Power Packet Classification", Section III.A), matches the 90-bit key against 1,024 rules held as fifteen 6-bit stride stages in four identical hardened rule banks, and returns the 64-bit action of the lowest-numbered matching rule 33 cycles later. Configuration beats on the same bus write and read every table. The top level is `acl_slice`, the banks are `acl_bank` (`u_bank0` to `u_bank3`), with 72 SRAM macros in all. Scan shifts on five staggered 200 MHz phases.
+
+![placed rule bank](runs/acl_bank_place.png)
+
+The placed rule bank (70 x 713 um): fifteen stage SRAMs in one column on the right, the logic in the strip beside their pins.
+
+## Targets and results
+
+Figures name the run that made them (see `runs/index.rst`). SRAM timing rests on typical-only views, so every slack is an estimate until sign-off.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Throughput | at least 531 Mpps | 531.35 Mpps | bench workload run, `make check` |
+| Key-to-result latency | at most 36 cycles | 33 cycles | bench, all twelve runs |
+| Bank placed worst slack at SS | no worse than -47 ps (5% of 941) | +80.5 ps | bank-place-1 |
+| Slice placed worst slack at SS | no worse than -47 ps | not yet placed | |
+| Bank utilization | 54% | 54.58% | bank-place-1 |
+| Bank cells | about 21,000 | 17,088 synthesized, 20,929 placed | bank-place-1 |
+| SLVT share | at most 32% of cells | 3.3% at synthesis, 0.4% placed (bank) | bank-place-1 |
+| Mutants, all modules / control | 85% of 30 / 70% of 20 | passed at both levels | `make check` |
+
+## Status
+
+Closed: the specification and interface, the reference model, the full RTL, the testbench (twelve runs, all passing at both levels), mutants at both levels, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and the bank's flow through placement with its early sign-off and floorplan checks.
+
+Open: the slice's placement, scan stitching, clock trees, routing, GDS and the full sign-off at both levels. Coverage is not yet measured against its bars, and RTL freeze is not declared. Nothing is signed off.
+
+## Use
+
+The project needs the machine's `signoff` command (the sign-off, read with `signoff help`), Yosys with read_slang, OpenROAD, Verilator, sby with Yices, KLayout, Python 3 with pytest, and OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`.
+
+The test command, which CI runs through `.ci/run`:
+
+    make check
+
+It runs the model's tests, the unit benches, the encoder proof, the bench and mutants of both levels through `signoff`, the bank's flow through placement with `signoff run --early` and the floorplan checks, and `signoff run --early` on the slice's netlist.
+
+The flow, one stage at a time, for either level:
+
+    make synth|scan|floorplan|pdn|place LEVEL=acl_bank THREADS=4
+    make picture LEVEL=acl_bank
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface, design review, verification plan, model |
+| model/ | Python reference model and its tests |
+| rtl/, macros/ | SystemVerilog RTL, behavioural models of the three SRAM macros |
+| tb/ | self-checking slice testbench |
+| tests/ | unit benches, encoder proof, floorplan checks |
+| constraints/ | SDC for each level and mode |
+| flow/ | Yosys and OpenROAD scripts, one per stage |
+| signoff/ | sign-off configurations and the locked limits |
+| runs/ | run table, run records, layout pictures |
