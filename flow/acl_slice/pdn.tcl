@@ -4,9 +4,6 @@ load_stage 2_floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x [expr {double([$core xMin]) / $dbu}]
-set core_y [expr {double([$core yMin]) / $dbu}]
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -36,6 +33,9 @@ set notch_y [expr {double([lindex $inner 0 1]) / $dbu}]
 # Rows and columns stand 25 um off the notch's edges, so that no 16 um pad straddles the notch.
 set bump_pitch 50.0
 set pad 16.0
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
 set low [expr {$core_x + $pad / 2}]
 set high [expr {$side - $core_x - $pad / 2}]
 set first_x [expr {$notch_x - $bump_pitch / 2 - floor(($notch_x - $bump_pitch / 2 - $low) / $bump_pitch) * $bump_pitch}]
