@@ -31,7 +31,9 @@ module acl_slice (
   logic             reset_n;
   logic             reset;
   logic             top_reset_n_q;
-  logic             bank_reset_n_q;
+  logic             merge_reset_n_q;
+  logic             merge_reset;
+  logic [3:0]       bank_reset_n_q;
   logic             beat_valid;
   logic [1:0]       beat_kind;
   logic [7:0]       beat_index;
@@ -164,13 +166,21 @@ module acl_slice (
     .reset_n(reset_n)
   );
 
-  // registered again, so that the reset nets to the top's registers and the bank heads have a full cycle
-  always_ff @(posedge top_clock) begin
+  // registered again near each group it resets, so that every reset net has a full cycle
+  // keep stops synthesis from merging the copies, which the placer puts apart
+  (* keep *) always_ff @(posedge top_clock)
     top_reset_n_q <= reset_n;
-    bank_reset_n_q <= reset_n;
+
+  (* keep *) always_ff @(posedge top_clock)
+    merge_reset_n_q <= reset_n;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : bank_reset
+    (* keep *) always_ff @(posedge top_clock)
+      bank_reset_n_q[bank] <= reset_n;
   end
 
   assign reset = ~top_reset_n_q;
+  assign merge_reset = ~merge_reset_n_q;
 
   // ingress and range encoders
   ingress u_ingress (
@@ -267,7 +277,7 @@ module acl_slice (
   // rule banks
   acl_bank u_bank0 (
     .clk(bank_clock[0]),
-    .rst_n(bank_reset_n_q),
+    .rst_n(bank_reset_n_q[0]),
     .slot_valid(slot_valid[0]),
     .slot_kind(slot_kind),
     .slot_data(slot_data),
@@ -284,7 +294,7 @@ module acl_slice (
 
   acl_bank u_bank1 (
     .clk(bank_clock[1]),
-    .rst_n(bank_reset_n_q),
+    .rst_n(bank_reset_n_q[1]),
     .slot_valid(slot_valid[1]),
     .slot_kind(slot_kind),
     .slot_data(slot_data),
@@ -301,7 +311,7 @@ module acl_slice (
 
   acl_bank u_bank2 (
     .clk(bank_clock[2]),
-    .rst_n(bank_reset_n_q),
+    .rst_n(bank_reset_n_q[2]),
     .slot_valid(slot_valid[2]),
     .slot_kind(slot_kind),
     .slot_data(slot_data),
@@ -318,7 +328,7 @@ module acl_slice (
 
   acl_bank u_bank3 (
     .clk(bank_clock[3]),
-    .rst_n(bank_reset_n_q),
+    .rst_n(bank_reset_n_q[3]),
     .slot_valid(slot_valid[3]),
     .slot_kind(slot_kind),
     .slot_data(slot_data),
@@ -336,7 +346,7 @@ module acl_slice (
   // merge, action tables and result
   merge u_merge (
     .clk(top_clock),
-    .reset(reset),
+    .reset(merge_reset),
     .scan_enable(scan_enable),
     .win_valid(win_valid),
     .win_kind(win_kind),
@@ -357,7 +367,7 @@ module acl_slice (
 
   action_stage u_action_stage (
     .clk(top_clock),
-    .reset(reset),
+    .reset(merge_reset),
     .scan_enable(scan_enable),
     .table_enable(table_enable),
     .table_write(table_write),

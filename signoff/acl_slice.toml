@@ -1,4 +1,4 @@
-include = "signoff/acl_slice.limits.toml"
+include = ["signoff/acl_slice.limits.toml", "flow/acl_slice/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -35,7 +35,7 @@ model = ["macros/fakeram_256x64.sv"]
 name = "acl_bank"
 lef = "build/acl_bank/views/acl_bank.lef"
 gds = "build/acl_bank/6_final.gds"
-lib = { slow = "build/acl_bank/views/acl_bank_SS.lib", typical = "build/acl_bank/views/acl_bank_TT.lib", fast = "build/acl_bank/views/acl_bank_FF.lib" }
+lib = { slow = "build/acl_bank/views/acl_bank_slow.lib", typical = "build/acl_bank/views/acl_bank_typical.lib", fast = "build/acl_bank/views/acl_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
