@@ -18,7 +18,7 @@ export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: synth scan floorplan pdn place picture clean FORCE
+.PHONY: synth scan floorplan pdn place views picture clean FORCE
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/1_scan.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -81,6 +81,15 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# hard-macro views of the bank for the slice, from its latest database, one session a view
+views:
+	@mkdir -p $(BUILD_DIR)/logs
+	@for view in lef slow typical fast; do \
+	  echo "$(LEVEL) view $$view"; \
+	  VIEW=$$view $(OPENROAD) flow/bank_views.tcl > $(BUILD_DIR)/logs/views_$$view.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/logs/views_$$view.log; exit 1; }; \
+	done
 
 # layout picture of a stage, for runs/
 STAGE ?= 4_place
