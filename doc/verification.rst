@@ -1,7 +1,7 @@
 Verification
 ============
 
-The slice is checked by one self-checking testbench, ``acl_slice_tb`` in ``tb/acl_slice_tb.sv``, with its reference model in ``tb/acl_slice_model.sv``. Both are written from *Interface* alone. The bench drives ``acl_slice`` (instance ``dut``) as the parser and the scan controller would, keeps its own copy of every table, and compares every result output with the model in every cycle.
+The slice is checked by one self-checking testbench, ``acl_slice_tb`` in ``tb/acl_slice_tb.sv``, with its reference model in ``tb/acl_slice_model.sv``. Both are written from *Interface* alone. The bench drives ``acl_slice`` (instance ``dut``) as the parser and the scan controller would, keeps its own copy of every table, and compares every result output with the model in every cycle. Unit benches under ``tests/`` check what the ports cannot show.
 
 Testbench
 ---------
@@ -75,6 +75,103 @@ Scan chains
 
 In the RTL the chains are not stitched and ``scan_out`` is low, so the shift run requires the result outputs to stay zero until the first beat of the shift and the tables to be unchanged afterwards. The contract defines no result for a beat in the test modes, so the result outputs are not judged after that beat. When ``scan_out`` is seen high in the shift run, the chains are taken as stitched. The result outputs in the test modes then carry chain data and are not judged, and after the reset the bench writes every table again before it searches, because scan data may have reached the pipeline. The root registers are written again in both cases, since scan leaves the contents of flops undefined.
 
+Unit benches
+------------
+
+A unit bench drives one unit and may look inside it. Each is built and run by its ``run.sh``, whose exit status is the result, and its flops power up at random values. The three below check behaviour that the slice's ports do not show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Bench
+     - Unit
+     - What it checks
+   * - ``tests/encoder_reset``
+     - ``range_encoder``
+     - 400 resets of 8 to 12 edges at random distances from the last beat, half of them within eight edges of a begin-value read. The output register (code and read data) holds from the second reset edge to the end of reset, so a search or read that reset removes never reaches it. The write-queue tail and the head of every engine are zero from the fifth reset edge on.
+   * - ``tests/stage_enables``
+     - ``acl_bank``
+     - Chip enable and write enable of all 15 stage macros at every edge, against the slots in flight. With t the edge at which the input register takes a slot, stage s reads at t + s + 1 for a search or a row read of stage s, and writes at t + s + 2 for a row write of stage s. Resets in traffic remove slots, and every macro must be idle while the sampled scan enable is high.
+   * - ``tests/test_clocks``
+     - ``acl_slice``
+     - Rising edges of the top's clock and of each bank's clock over twelve entries to the test modes, with ``clk`` stopped around each change of ``test_mode``. Each domain follows ``clk`` in functional mode. In the test modes the top rises at test edge 1 and every fifth edge after it, bank k at edge k + 2 and every fifth edge after it, and each stays high for one test period. No domain rises at a change of ``test_mode``, and the phases are low in functional mode.
+
+Coverage
+--------
+
+``signoff run signoff/acl_slice.toml --only coverage -j 4`` measures the twelve runs of ``tb/runs.txt`` on the RTL with a reset register of its own for the merge and for each bank.
+
+========== ===================== ====
+Measure    Covered               Bar
+========== ===================== ====
+lines      100% (339 of 339)     90%
+branches   100% (133 of 133)     90%
+========== ===================== ====
+
+Nothing is listed as uncovered, and no exclusion is used. Full line and branch coverage does not mean that every behaviour is checked. The mutants below and the list under *Not covered* give what remains.
+
+Mutants
+-------
+
+The sign-off mutant check runs the twelve runs against single-bit mutants of the RTL. At the slice level the mutants are drawn from the whole slice. At the bank level the same bench runs, with the mutants in ``acl_bank`` (instance ``dut.u_bank0``). The figures come from ``signoff run signoff/acl_slice.toml --only bench,mutants -j 4`` and ``signoff run signoff/acl_bank.toml --only bench,mutants -j 4`` on the same RTL as the coverage.
+
+======= ========================= ========================= =========
+Level   All modules (bar 85%)     Control logic (bar 70%)   Set aside
+======= ========================= ========================= =========
+slice   27 of 30 caught           17 of 20 caught           2
+bank    29 of 30 caught           19 of 20 caught           3
+======= ========================= ========================= =========
+
+No input sequence that *Interface* allows shows a surviving mutant at the slice's ports, so each is answered by a unit bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 40 18
+
+   * - Mutant
+     - Change
+     - Why the ports cannot show it
+     - Caught by
+   * - slice 3
+     - ``reset_history[1]`` of the destination-port encoder stuck at 0, so its write-queue pointers are never cleared.
+     - ``rst_n`` is low for at least 8 edges, so the queue has drained into every copy before the pointers would be cleared, and every head already equals the tail.
+     - ``tests/encoder_reset``
+   * - slice 15
+     - Bank 2's shift phase inverted at its clock buffer.
+     - Bank 2's clock rises when ``test_mode`` rises and then one test edge late, which gives bank 2 one more capture edge at each entry. The result outputs are undefined in the test modes, and *Interface* defines no access in flight across an entry.
+     - ``tests/test_clocks``
+   * - slice 23, bank 31, bank 94
+     - Chip enable of one stage macro stuck at 1 (stage 3 of bank 1, and stages 1 and 12 of the bank).
+     - The macro reads at every edge, but the match vector takes its output only at the edge after a real access, so only the power changes.
+     - ``tests/stage_enables``
+   * - slice 97, slice 108
+     - The read line of the source-port (97) or destination-port (108) encoder not cleared by reset.
+     - A begin-value read that reset cuts still loads the encoder's output register during reset. Its slot has been removed, the line is empty before reset ends, and every later search or read loads the register again before it is used.
+     - ``tests/encoder_reset``
+   * - slice 104
+     - Output valid of bank 1 not reset.
+     - The bank can give one more winner at its first reset edge (a + 4), when the merge is already in reset.
+     - ``tests/bank`` (5 errors over 12 resets in traffic)
+
+Before the merge and the banks had reset registers of their own, the draw also left slice mutant 17, which takes the encoders' queue clear from the inverted reset. It clears the pointers at the first edge after reset instead of from the fifth reset edge, when the queue is empty as well, and ``tests/encoder_reset`` catches it.
+
+Each answer was checked with the mutant applied by hand to a copy of ``rtl/``. A hand mutant changes every instance of its module, where the sign-off mutant sits in one. All twelve runs of the slice bench pass on every hand mutant below, and every unit bench passes on the RTL.
+
+============================================================ ========================
+Hand mutant                                                  Unit bench result
+============================================================ ========================
+``reset_history[1]`` stuck at 0                              ``encoder_reset`` fails
+bank 2's phase inverted at its clock buffer                  ``test_clocks`` fails
+queue clear from the inverted reset                          ``encoder_reset`` fails
+stage 3, stage 1 or stage 12 chip enable stuck at 1          ``stage_enables`` fails
+read line not cleared by reset                               ``encoder_reset`` fails
+bank output valid not reset                                  ``bank`` fails
+stage chip enable not held in shift                          ``stage_enables`` fails
+stage write enable not reset                                 ``stage_enables`` fails
+ring not cleared in functional mode                          ``test_clocks`` fails
+============================================================ ========================
+
 Not covered
 -----------
 
@@ -83,3 +180,6 @@ Not covered
 - Capture mode beyond the capture edges at each change of mode, and the contents of the scan chains. The scan shift simulation covers the chains.
 - Row read-back is a sample (four rows per stage and bank in the tables run, four more in the shift run). Every row is written, and searches reach the rest.
 - R7 to R10 concern timing, clock trees and area, and are covered by sign-off runs.
+- The unit benches are outside the sign-off mutant check, which counts only benches that stay at the slice's ports. The survivors above therefore stay on its list.
+- Accesses in flight when ``clk`` stops for a change of ``test_mode``. *Interface* does not define them, so no run starts a test mode with slots in flight.
+- Scan data in the macro enable flops and in the encoders' write queues after a shift. With the chains unstitched the RTL flops keep functional values in shift, so no run shows the writes that scan data in those flops would make between the end of the shift and the reset.
