@@ -128,7 +128,8 @@ check-model:
 	$(call checked,model,python3 -m pytest -q model)
 
 check-units:
-	$(call checked,units,bash tests/bank/run.sh && bash tests/top/run.sh && bash tests/encoder/run.sh && bash tests/scan_enable/run.sh)
+	$(call checked,units,for bench in bank top encoder encoder_reset stage_enables test_clocks scan_enable; do \
+	  echo "unit bench $$bench"; bash tests/$$bench/run.sh || exit 1; done)
 
 check-formal:
 	$(call checked,formal,bash tests/encoder/prove.sh)

@@ -215,7 +215,7 @@ fakeram7_256x32   8.36 x 42.00   8     top, column along the notch      begin va
 fakeram_256x64    16.72 x 42.00  4     top, below the elbow             actions, one SRAM per bank
 ================= ============== ===== ================================ ===========================================
 
-Every macro sits behind a wrapper module, with the project's own behavioural model. The wrapper holds chip enable and write enable low while the sampled scan enable of its domain is high, so the SRAMs are idle in shift. No macro has a write mask, so every write is a full word. All pins lie on the left edge on M4.
+Every macro sits behind a wrapper module, with the project's own behavioural model. The wrapper holds chip enable and write enable low while the sampled scan enable of its domain is high, so the SRAMs are idle in shift. The edges after a scan test, before a reset takes hold, run from scan data in the registers that drive the macros and the encoder write queue, so a scan test leaves every table undefined and software rewrites them all after it. No macro has a write mask, so every write is a full word. All pins lie on the left edge on M4.
 
 The Liberty views of the macros are typical only (clock-to-output 218 ps, setup 50 ps, hold 50 ps), and sign-off derates them by 10%. Every figure below that uses them is an estimate until the macros have corner views.
 

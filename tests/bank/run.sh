@@ -9,6 +9,7 @@ verilator --lint-only -Wall --timescale 1ns/1ps --top-module acl_bank \
 
 # the bench is small, so an unoptimized build is faster end to end
 build=${BANK_BUILD:-$root/build/bank/bench}
+mkdir -p "$build"
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-split 0 \
   --Mdir "$build" --top-module bank_tb \

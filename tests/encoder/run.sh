@@ -2,6 +2,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${ENCODER_BUILD:-$root/build/encoder/bench}
+mkdir -p "$build"
 
 verilator --binary --timing --assert -j 2 --timescale 1ns/1ps --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

@@ -2,6 +2,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${ENCODER_RESET_BUILD:-$root/build/encoder_reset/bench}
+mkdir -p "$build"
 
 verilator --binary --timing --assert -j 2 --timescale 1ns/1ps \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

@@ -3,6 +3,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 build=${STAGE_ENABLES_BUILD:-$root/build/stage_enables/bench}
+mkdir -p "$build"
 
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-split 0 \

@@ -3,6 +3,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 build=${TEST_CLOCKS_BUILD:-$root/build/test_clocks/bench}
+mkdir -p "$build"
 
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-split 0 \
