@@ -28,3 +28,14 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 20,929 (17,088 synthesized)
      - 54.58%
      - `bank-place-1.rst`
+   * - slice-place-1
+     - acl_slice
+     - placement
+     - +6.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,974 (banks as macros)
+     - 43% of the L core
+     - `slice-place-1.rst`

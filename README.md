@@ -2,9 +2,9 @@
 
 An SRAM-based ingress ACL classifier slice in ASAP7 at 1.0625 GHz (941 ps). The slice takes one IPv4 search key every two cycles from a 128-bit key bus, encodes both L4 ports by binary search over begin-value tables ("LOP_RE: Range Encoding for Low Power Packet Classification", Section III.A), matches the 90-bit key against 1,024 rules held as fifteen 6-bit stride stages in four identical hardened rule banks, and returns the 64-bit action of the lowest-numbered matching rule 33 cycles later. Configuration beats on the same bus write and read every table. The top level is `acl_slice`, the banks are `acl_bank` (`u_bank0` to `u_bank3`), with 72 SRAM macros in all. Scan shifts on five staggered 200 MHz phases.
 
-![placed rule bank](runs/acl_bank_place.png)
+![placed slice](runs/acl_slice_place.png)
 
-The placed rule bank (70 x 713 um): fifteen stage SRAMs in one column on the right, the logic in the strip beside their pins.
+The placed slice (761 um square, with the notch at the upper right): the four banks on the left, the encoder column along the notch, the action SRAMs below the elbow, and the top's logic beside them. Cell and macro outlines only.
 
 ## Targets and results
 
@@ -15,17 +15,18 @@ Figures name the run that made them (see `runs/index.rst`). SRAM timing rests on
 | Throughput | at least 531 Mpps | 531.35 Mpps | bench workload run, `make check` |
 | Key-to-result latency | at most 36 cycles | 33 cycles | bench, all twelve runs |
 | Bank placed worst slack at SS | no worse than -47 ps (5% of 941) | +80.5 ps | bank-place-1 |
-| Slice placed worst slack at SS | no worse than -47 ps | not yet placed | |
+| Slice placed worst slack at SS | no worse than -47 ps | +6.0 ps | slice-place-1 |
 | Bank utilization | 54% | 54.58% | bank-place-1 |
 | Bank cells | about 21,000 | 17,088 synthesized, 20,929 placed | bank-place-1 |
 | SLVT share | at most 32% of cells | 3.3% at synthesis, 0.4% placed (bank) | bank-place-1 |
-| Mutants, all modules / control | 85% of 30 / 70% of 20 | passed at both levels | `make check` |
+| Mutants, all modules / control | 85% of 30 / 70% of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | `signoff --only coverage` |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL, the testbench (twelve runs, all passing at both levels), mutants at both levels, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and the bank's flow through placement with its early sign-off and floorplan checks.
+Closed: the specification and interface, the reference model, the full RTL, the testbench (twelve runs, all passing at both levels), mutants at both levels, the encoder write-queue proofs (sby), constraints for both levels in all three modes, the flow through placement at both levels (bank +80.5 ps, slice +6.0 ps at SS), with the bank's early sign-off and floorplan checks in CI, coverage at 100% of lines and branches, and a unit bench for every surviving mutant.
 
-Open: the slice's placement, scan stitching, clock trees, routing, GDS and the full sign-off at both levels. Coverage is not yet measured against its bars, and RTL freeze is not declared. Nothing is signed off.
+Open: the clock trees, routing, GDS and the full sign-off at both levels, and the IR runs. Scan chains are stitched in the bank only by a script that is not yet a make stage. RTL freeze is not declared. Nothing is signed off.
 
 ## Use
 
