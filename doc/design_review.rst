@@ -66,11 +66,11 @@ The plan of the slice was reviewed before design work by working concrete cases 
      - One ``scan_en`` pin fed all five shift domains without a register, so it had no safe moment to change across the staggered phases. A change at 2.5 ns gave banks 2 and 3 one shift fewer than the top. Inside a bank ``scan_en`` travelled about 650 ps, plus buffering, to 5,700 flops.
      - high
      - ``scan_en`` is sampled on ``shift_top`` by an unscanned flop and again in each bank on its own phase, and the internal enable is ANDed with ``test_mode``. These paths are timed in the test modes.
-     - shift run (timing of ``scan_en`` against the phases), sign-off timing in shift and capture
+     - scan-enable unit bench (shift edges counted in each domain while ``scan_en`` changes at random points; the unsampled pin of the plan fails it), sign-off timing in shift and capture (not yet run)
    * - R12
      - Ports timed by the divided shift clocks received neither the clock nor its phase at the boundary, and the ring's first edge after ``test_mode`` rose was not defined, so a scan controller had to guess the alignment.
      - medium
      - The output ``scan_phase`` forwards ``shift_top``. The ring is clear while ``test_mode`` is low and starts by itself, so ``shift_top`` first rises at the first ``clk`` edge after ``test_mode`` rises and bank k's phase at edge k + 2. The test-mode ports are constrained against ``scan_phase``.
-     - shift run (checks ``scan_phase``), sign-off timing in the test modes
+     - shift run (checks ``scan_phase``), test-clock unit bench (each domain clock against its phase), sign-off timing in the test modes (not yet run)
 
 No fault was found in the 90-bit key and its fifteen chunks, the latency table, the binary search with entry 0, entry 128 and the Gray code, the queue depth of four, clean-copy reads, the row write cycle on single-port SRAMs, rule numbering, the setup and hold between neighbouring shift phases, the chains kept within their domains, the IR split of 1.8% and 0.6%, pin counts, channel widths, SRAM power near 90 mW, flop counts, or the SLVT need near 5% of cells.
