@@ -41,27 +41,27 @@ The plan of the slice was reviewed before design work by working concrete cases 
      - The SRAM chip and write enables came from scan flops, so in shift the SRAMs were read and written on about half the shift edges, at about 0.34 mW each against the 0.1 mW idle figure of the shift workload.
      - medium
      - The SRAM wrappers hold chip enable and write enable low while the scan enable of their domain is high.
-     - shift run (table contents unchanged by a scan load), sign-off IR drop with the shift workload
+     - shift run (table contents unchanged by a scan load), stage-enable unit bench (every stage macro idle in shift), sign-off IR drop with the shift workload (not yet run)
    * - R7
      - ``key_*`` and ``result_*`` were constrained on ``clk`` in the test modes, where their registers run on ``shift_top``. With 290 to 341 ps of launch latency the result path passed in func and failed in capture.
      - low
      - In shift and capture these ports are constrained against the top's shift phase, which reaches the boundary as ``scan_phase`` (R12).
-     - sign-off timing of ``acl_slice`` in capture
+     - sign-off timing of ``acl_slice`` in capture (not yet run)
    * - R8
      - The 50 ps SRAM clock offset left out the 8 ps hold uncertainty and the 5% derate on the clock branches that are not shared. With a separate SRAM clock subtree (x about 330 ps at FF) all 3,960 SRAM inputs of a bank missed hold by 12 to 22 ps. The setup cost of the offset, about 90 ps at SS, was not budgeted.
      - medium
      - Each SRAM clock branches from the leaf driver of the registers beside it, with the delay on the register side and x at most 50 ps. The offset is at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps at FF, and 90 ps are charged to register-to-SRAM setup at SS.
-     - sign-off hold at FF on the routed banks, the project's hold-buffer area script (below 10%)
+     - sign-off hold at FF on the routed banks, the project's hold-buffer area script (below 10%) (neither run yet)
    * - R9
      - The first encoder step ran from the ingress register at the elbow, 333 um up the column, through the compare and select to the farthest engine's SRAM. It took 883 ps in RVT, and 949 to 970 ps with the default wire RC. The plan's gate delays were SLVT figures.
      - medium
      - An encoder port register beside the engines, budgets restated in RVT, and a two-cycle priority encoder, which together set L at 33.
-     - sign-off setup at SS on the encoder first step and loop and on the priority encoder
+     - placed timing at SS (runs slice-place-1, encoder loop +6.0 ps, and bank-place-1, priority encoder +207 ps), sign-off setup at SS (not yet run)
    * - R10
      - A 69 x 712 um bank came to 54.6 to 55.0% utilization with taps, not 54%. The top's macro area was 5,618 um2 rather than 5,560, and the power density 0.32 W/mm2 at workload power and 0.40 W/mm2 at 1.25 times.
      - low
      - The bank is about 70.3 x 712 um, set from the cell area, and the figures are corrected.
-     - the project's floorplan check (utilization of each placed bank)
+     - the project's floorplan check on the placed bank, in CI (54.58% in bank-place-1)
    * - R11
      - One ``scan_en`` pin fed all five shift domains without a register, so it had no safe moment to change across the staggered phases. A change at 2.5 ns gave banks 2 and 3 one shift fewer than the top. Inside a bank ``scan_en`` travelled about 650 ps, plus buffering, to 5,700 flops.
      - high
