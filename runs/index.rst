@@ -39,3 +39,14 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 9,974 (banks as macros)
      - 43% of the L core
      - `slice-place-1.rst`
+   * - bank-route-1
+     - acl_bank
+     - detailed routing, not finished
+     - +42.1 (global route)
+     - 0
+     - met after repair (1,639 buffers)
+     - 0
+     - 23 router markers
+     - 23,726
+     - 55.20%
+     - `bank-route-1.rst`
