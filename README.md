@@ -16,7 +16,8 @@ Figures name the run that made them (see `runs/index.rst`). SRAM timing rests on
 | Key-to-result latency | at most 36 cycles | 33 cycles | bench, all twelve runs |
 | Bank placed worst slack at SS | no worse than -47 ps (5% of 941) | +80.5 ps | bank-place-1 |
 | Slice placed worst slack at SS | no worse than -47 ps | +6.0 ps | slice-place-1 |
-| Bank utilization | 54% | 54.58% | bank-place-1 |
+| Bank utilization | 54% | 54.58% placed, 55.20% after the clock tree | bank-place-1, bank-route-1 |
+| Hold buffers | under 10% of cell area | 3.36% (bank) | bank-route-1 |
 | Bank cells | about 21,000 | 17,088 synthesized, 20,929 placed | bank-place-1 |
 | SLVT share | at most 32% of cells | 3.3% at synthesis, 0.4% placed (bank) | bank-place-1 |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
@@ -26,7 +27,7 @@ Figures name the run that made them (see `runs/index.rst`). SRAM timing rests on
 
 Closed: the specification and interface, the reference model, the full RTL, the testbench (twelve runs, all passing at both levels), mutants at both levels, the encoder write-queue proofs (sby), constraints for both levels in all three modes, the flow through placement at both levels (bank +80.5 ps, slice +6.0 ps at SS), with the bank's early sign-off and floorplan checks in CI, coverage at 100% of lines and branches, and a unit bench for every surviving mutant.
 
-Open: the clock trees, routing, GDS and the full sign-off at both levels, and the IR runs. Scan chains are stitched in the bank only by a script that is not yet a make stage. RTL freeze is not declared. Nothing is signed off.
+Open: the bank has been stitched (eight chains of 727 or 728 flops), given its clock tree (50 ps skew at SS, hold buffers 3.4% of cell area) and routed globally with no overflow at +42.1 ps, by scripts that are not yet make stages, and its detailed routing stopped at 23 markers (bank-route-1). The slice's clock tree and routing, GDS, the full sign-off at both levels and the IR runs are not done. RTL freeze is not declared. Nothing is signed off.
 
 ## Use
 
