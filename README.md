@@ -8,7 +8,7 @@ The placed slice (761 um square, with the notch at the upper right): the four ba
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`). SRAM timing rests on typical-only views, so every slack is an estimate until sign-off.
+Figures name the run that made them (see `runs/index.rst`). The bench, mutant and bank placement figures were made again by `make check` on a clean clone of commit e63b11b, and the RTL last changed in commit 0af9d8b. SRAM timing rests on typical-only views, so every slack is an estimate until sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
