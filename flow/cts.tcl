@@ -8,12 +8,16 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the trunk follows the bank's column, and the top's domains come through clock muxes
+if {$level ne "acl_bank"} {
+  utl::error FLW 66 "cts.tcl builds the bank's tree, not that of $level"
+}
+
 # sram clock pins off the tree
-# The tree builder would put the srams on a tree of their own, apart from their registers, so
-# their clock pins are taken off here and hung on the finished tree below.
+# the tree builder would give the srams a tree of their own, apart from their registers
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] >= 0} {
     set pin [$inst findITerm clk]
     lappend sram_pins $pin
     $pin disconnect
@@ -21,11 +25,10 @@ foreach inst [$block getInsts] {
 }
 
 # trunk
-# The clock enters the left edge at mid height. A binary tree of buffers up and down the middle
-# of the cell strip gives each band of about 90 um a tap at the same wire length from the root,
-# and the clock gates and ungated registers of each band hang on its tap. Groups that talk to
-# each other lie in the same band or the next, so their clock paths part late and little of the
-# latency is left to on-chip variation.
+# a binary tree of buffers up and down the middle of the cell strip gives each band of about
+# 90 um a tap at the same wire length from the clock pin, and the clock gates and ungated
+# registers of a band hang on its tap, so registers that talk to each other part late on the
+# clock and leave little latency to on-chip variation
 set core [$block getCoreArea]
 set strip_right [$core xMax]
 foreach inst [$block getInsts] {
@@ -72,7 +75,7 @@ foreach iterm $sinks {
 utl::info FLW 65 "[llength $sinks] clock sinks on [llength $taps] taps"
 
 # trees below the clock gates
-# A tap drives its few sinks directly. Only the gated nets are named, so that the trunk is kept.
+# a tap drives its few sinks itself, and only the gated nets are named so that the trunk is kept
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -138,7 +141,7 @@ proc clock_group {iterm} {
 }
 
 # mean latency of each group at SS
-# Ungated groups are named by their first register, since their leaf net changes as delay goes in.
+# an ungated group is named by its first register, since its leaf net changes as delay goes in
 proc group_latency {} {
   global groups
   estimate_parasitics -placement
@@ -169,11 +172,9 @@ proc group_latency {} {
 }
 
 # clock balance
-# The tree builder leaves the groups under the clock gates up to 90 ps apart at SS, while each
-# group is tight. Delay buffers in front of the early gates, and in front of early ungated
-# registers, bring every group at or just above the latest one. This keeps the 256-bit stage
-# vectors, whose paths are short, out of hold repair. What a buffer gives differs with its place,
-# so the first pass goes part of the way, and the gain it shows sets the later passes.
+# the groups below the clock gates come out up to 190 ps apart at SS while each is tight, so delay
+# buffers in front of the early gates and early ungated registers bring every group to the latest
+# one, which keeps the short paths of the 256-bit stage vectors out of hold repair
 set chains {}
 set sizes {}
 set gains {}
@@ -193,6 +194,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   utl::info FLW 60 [format "balance pass %d: %d groups from %.1f to %.1f ps at SS" \
     $pass [dict size $latency] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
+  # a buffer's gain depends on its place, so the first pass goes part of the way and measures it
   set changed {}
   dict for {name value} $latency {
     set error [expr {$target - $value}]
@@ -229,9 +231,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 
 # balance trim
-# A buffer gives 25 to 40 ps at SS, and the groups end up to that much above the target. The last
-# buffer of each chain is then tried in each threshold voltage, which takes 8 to 25 ps off, and
-# the one nearest the target is kept.
+# a buffer gives 25 to 40 ps at SS and leaves its group up to that much above the target, so the
+# last buffer of each chain is tried in each threshold voltage (8 to 25 ps less) and the one
+# nearest the target is kept
 set db [ord::get_db]
 set trials {}
 foreach vt {R L SL} {
@@ -241,7 +243,7 @@ foreach vt {R L SL} {
   dict set trials $vt [group_latency]
 }
 
-# A chain that leaves its group further from the target than it was is taken out again.
+# a chain that leaves its group further from the target than it was is taken out again
 set buffer_count 0
 dict for {name buffers} $chains {
   set best R
@@ -274,12 +276,12 @@ utl::info FLW 61 [format "balanced: %d groups from %.1f to %.1f ps at SS, %d del
   [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $buffer_count]
 
 # sram clocks
-# Each sram clock pin gets a buffer of its own, fed from the deepest ungated clock net above most
-# of the registers that drive its inputs, so that the delay of their gates and leaf buffers goes
-# on the register side. The buffer keeps the pin's 25 fF off the balanced nets. The offset must
-# be at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps at FF, which is 32 ps for a clock-to-output c
-# of 35 ps and an unshared latency x of 50 ps. The buffer is reckoned at 20 ps, 10 ps is kept in
-# hand for routing, and a net that leaves less is passed over for its parent.
+# each sram clock pin gets a buffer of its own, fed from the deepest ungated net above most of the
+# registers that drive its inputs, so that their clock gates and delay buffers put the offset on
+# the register side and the pin's 25 fF stays off the balanced nets
+# the offset at FF must be at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps, which is 32 ps for a
+# clock-to-output c of 35 ps and an unshared latency x of 50 ps, and the search reckons 20 ps for
+# the buffer and keeps 10 ps in hand
 set minimum_offset 42.0
 set buffer_allowance 20.0
 set coverage 0.9
@@ -342,7 +344,7 @@ foreach sram_pin $sram_pins {
 estimate_parasitics -placement
 
 # offsets at FF
-# Registers below the sram's net are its own; the others part from it higher up the trunk.
+# registers below the sram's net are its own, and the others part from it higher up
 set lines {}
 foreach entry $offsets {
   lassign $entry sram_name net_name registers
@@ -383,22 +385,20 @@ foreach entry $offsets {
 utl::info FLW 62 "sram clocks at FF:\n[join $lines \n]"
 
 # constraints with the built tree
-# Port budgets count from the mean arrival at the registers, which exists only now.
+# port budgets count from the mean arrival at the registers, which exists only now
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
 # repair
-# Setup is repaired at SS and hold at FF, with both corners loaded.
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
 # shift paths
-# The functional constraints hold test_mode low, which makes the scan enable a constant. Its net,
-# 5,800 scan enables on one buffer, is then left alone by repair_design, and the scan inputs are
-# not timed. Both are repaired with test_mode high. The shift clock reaches the flops through the
-# same tree, and a hold check does not depend on the period.
+# the functional constraints hold test_mode low, which makes the scan enable a constant that
+# repair_design leaves alone, so the shift paths are repaired with test_mode high (the shift clock
+# takes the same tree, and a hold check does not depend on the period)
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 set_case_analysis 1 $test_mode
@@ -413,7 +413,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # tree figures
-# Clock gates and srams are left out, since their arrivals are early by design.
+# clock gates and srams are left out, since they are early by design
 set lines {}
 foreach corner {slow fast} side {max min} {
   set arrivals {}

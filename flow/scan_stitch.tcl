@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # chains and ports by level
-# The top's chains take the ports above those that the banks' chains pass through.
+# the top's chains take the ports above those that the banks' chains pass through
 set chain_count [dict get {acl_bank 8 acl_slice 4} $level]
 set first_port [dict get {acl_bank 0 acl_slice 32} $level]
 
@@ -43,8 +43,8 @@ proc clock_source {net} {
 }
 
 # scan flops
-# The scan enable sample and the shift ring are plain flops, because the first drives the scan
-# enable of every chain and the second makes the shift clocks. scan_swap.tcl left both out.
+# the scan enable sample and the shift ring stay plain flops, since the first drives the scan
+# enable of every chain and the second makes the shift clocks
 set tie_net [$block findNet scan_tie_low]
 if {$tie_net eq "NULL"} {
   utl::error FLW 41 "no net scan_tie_low; is $level already stitched?"
@@ -74,8 +74,8 @@ set flop_count [llength $flops]
 utl::info FLW 44 "$flop_count scan flops on [dict keys $domains]"
 
 # synchronizer first stages
-# A chain may not end on the first stage of a synchronizer, where the stage would drive a scan
-# output directly and so carry the asynchronous input out of the block.
+# no chain may end on the first stage of a synchronizer, which would then drive a scan output
+# and carry the asynchronous input out of the block
 set first_stages {}
 foreach entry $flops {
   set name [[lindex $entry 0] getName]
@@ -101,9 +101,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # stripes
-# Flops are cut into one stripe a chain by x, with counts that differ by one at most. A chain
-# climbs the left half of its stripe and comes back down the right half, so both of its ends
-# lie at the bottom edge beside the scan ports. Stripes go to chains in the order of their ports.
+# each chain takes a stripe of flops by x, with counts that differ by one at most, and climbs its
+# left half and comes back down its right half, so that both of its ends lie beside the scan ports
 set flops [lsort -real -index 1 $flops]
 set short_length [expr {$flop_count / $chain_count}]
 set long_chains [expr {$flop_count % $chain_count}]
@@ -129,8 +128,8 @@ foreach port [lsort -real -index 1 $ports] stripe $stripes {
 }
 
 # hook-up
-# SDFH has only QN, so each flop inverts the shift data. The scan output takes whatever polarity
-# the chain's length gives, and the port buffers that tied the outputs low now drive them.
+# SDFH has only QN, so each flop inverts the shift data and a scan output takes the polarity that
+# its chain's length gives
 set chain_file [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set index [expr {$first_port + $chain}]
@@ -190,7 +189,6 @@ odb::dbInst_destroy [$block findInst scan_tie]
 odb::dbNet_destroy $tie_net
 
 # input buffers
-# Each scan input gets a buffer beside its pin, like the other inputs of the level.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set index [expr {$first_port + $chain}]
   set box [[$block findBTerm "scan_in\[$index\]"] getBBox]

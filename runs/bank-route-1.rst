@@ -21,7 +21,7 @@ The clock tree hangs each SRAM's clock pin on its own buffer off the net above i
     fast: insertion 221.0 to 243.0 ps, mean 232.7 ps, skew 22.0 ps
     hold buffers: 1639, 119.5 um2, 3.36% of cell area
 
-Global routing had no overflow (14.9% of the M2 to M6 resources), and the worst slack at SS after it was +42.1 ps. Detailed routing came down to 23 markers after its first iterations and stayed there through the stubborn-tile iterations, which were still running when the run was stopped.
+Global routing had no overflow (14.9% of the M2 to M6 resources), and the worst slack at SS after it was +42.1 ps. Detailed routing came down to 23 markers after its first iterations, held there through six stubborn-tile iterations, and stood at 14 in a later one when the run was stopped.
 
 ::
 

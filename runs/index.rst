@@ -46,7 +46,7 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 0
      - met after repair (1,639 buffers)
      - 0
-     - 23 router markers
+     - 14 router markers when stopped
      - 23,726
      - 55.20%
      - `bank-route-1.rst`

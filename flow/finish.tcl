@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+load_stage 5_route
+
+# supplies
+global_connect
+check_supplies
+
+# final database and views
+# written from the routed database as read, since extraction would drop the router's patches
+report_stage 6_final
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# gds
+# KLayout streams the DEF with the platform's layer map and merges the kit's cell layouts, so the
+# cells stay instances, and the srams, which have no layout, stay empty cells that sign-off takes
+# as black boxes
+# the technology file names its LEFs relative to the DEF's folder, or the vias are lost
+set layout_tech $build_dir/6_final.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $layout_tech \
+  --lef-files $tech_lef {*}$cell_lefs {*}$sram_lefs {*}$block_lefs --reference-dir $build_dir
+set cell_layouts [lmap vt $vts {
+  string cat $platform_dir/gds/asap7sc7p5t_28_ [string map {VT {}} $vt] _220121a.gds
+}]
+foreach block $blocks {
+  lappend cell_layouts [file dirname $build_dir]/$block/6_final.gds
+}
+exec env GDS_ALLOW_EMPTY=fakeram klayout -zz -rd design_name=$level \
+  -rd in_def=$build_dir/6_final.def -rd in_files=[join $cell_layouts] -rd seal_file= \
+  -rd out_file=$build_dir/6_final.gds -rd tech_file=$layout_tech -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+utl::info FLW 80 "$build_dir/6_final.gds written"

@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+load_stage 5_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_parasitics_model
+set_dont_use $dont_use
+
+# global route
+# an overflow stops the run, with the database kept for the congestion map
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+set congestion_report $build_dir/reports/5_groute_congestion.rpt
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
+  write_db $build_dir/5_groute_failed.odb
+  utl::error FLW 70 "global routing overflows, see $congestion_report: $message"
+}
+estimate_parasitics -global_routing
+
+# repair at global route
+# hold also with test_mode high, as after the tree
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+set test_mode [get_ports test_mode]
+unset_case_analysis $test_mode
+set_case_analysis 1 $test_mode
+repair_timing -hold -hold_margin 5
+unset_case_analysis $test_mode
+set_case_analysis 0 $test_mode
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+# judgement before detailed routing
+# detailed routing takes most of the run and starts only with timing nearly met, where setup may
+# miss by 20 ps because it has come out 20 to 45 ps better after detailed routing on this kit
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 71 [format "at global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [expr {min($setup_slack, 0.0)}] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [expr {min($hold_slack, 0.0)}]]
+report_stage 5_groute 1
+save_stage 5_groute
+if {$setup_slack < -20.0 || $hold_slack < -5.0} {
+  utl::error FLW 72 "timing at global route is too far from met for detailed routing"
+}
+
+# antennas
+# the kit's technology LEF has no antenna rules and no diode cell, so a violation can only come
+# from a rule added since, and it stops the run
+set antenna_nets [check_antennas -report_file $build_dir/reports/5_antennas.rpt]
+if {$antenna_nets > 0} {
+  utl::error FLW 73 "$antenna_nets nets break antenna rules, and the kit has no diode to repair them"
+}
+
+# fill
+# fill and decap go in ahead of detailed routing, so that the router sees them, and each threshold
+# voltage's implant needs fill of its own
+set fill_cells {}
+foreach vt $vts {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_[string map {VT {}} $vt]
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# detailed route
+set_thread_count $thread_count
+set drc_report $build_dir/reports/5_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+save_stage 5_route
+
+# router violations
+if {![file exists $drc_report]} {
+  utl::error FLW 76 "the router wrote no report $drc_report"
+}
+set report [open $drc_report]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+utl::info FLW 74 "$violations router violations after detailed routing"
+if {$violations > 0} {
+  utl::error FLW 75 "detailed routing left $violations violations, listed in $drc_report"
+}

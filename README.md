@@ -27,7 +27,7 @@ Figures name the run that made them (see `runs/index.rst`). The bench, mutant an
 
 Closed: the specification and interface, the reference model, the full RTL, the testbench (twelve runs, all passing at both levels), mutants at both levels, the encoder write-queue proofs (sby), constraints for both levels in all three modes, the flow through placement at both levels (bank +80.5 ps, slice +6.0 ps at SS), with the bank's early sign-off and floorplan checks in CI, coverage at 100% of lines and branches, and a unit bench for every surviving mutant.
 
-Open: the bank has been stitched (eight chains of 727 or 728 flops), given its clock tree (50 ps skew at SS, hold buffers 3.4% of cell area) and routed globally with no overflow at +42.1 ps, by scripts that are not yet make stages, and its detailed routing stopped at 23 markers (bank-route-1). The slice's clock tree and routing, GDS, the full sign-off at both levels and the IR runs are not done. RTL freeze is not declared. Nothing is signed off.
+Open: the bank has been stitched (eight chains of 727 or 728 flops), given its clock tree (50 ps skew at SS, hold buffers 3.4% of cell area) and routed globally with no overflow at +42.1 ps, by scripts that are not yet make stages, and its detailed routing was stopped with 14 markers left (bank-route-1). The slice's clock tree and routing, GDS, the full sign-off at both levels and the IR runs are not done. RTL freeze is not declared. Nothing is signed off.
 
 ## Use
 
