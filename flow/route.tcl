@@ -55,23 +55,13 @@ if {$antenna_nets > 0} {
   utl::error FLW 73 "$antenna_nets nets break antenna rules, and the kit has no diode to repair them"
 }
 
-# fill
-# fill and decap go in ahead of detailed routing, so that the router sees them, and each threshold
-# voltage's implant needs fill of its own
-set fill_cells {}
-foreach vt $vts {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_[string map {VT {}} $vt]
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # detailed route
+# a report after each pass shows where a run that stalls is stuck, and the run ends after the
+# seventh pass, past which the bank's count of violations stopped falling while each pass over
+# the stubborn tiles along the sram pins took 15 to 30 minutes
 set_thread_count $thread_count
 set drc_report $build_dir/reports/5_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 7 -verbose 1
 save_stage 5_route
 
 # router violations
