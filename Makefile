@@ -11,19 +11,27 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 # hardened blocks of each level, with the views that each block's own flow writes
 BLOCKS_acl_slice := acl_bank
 BLOCKS := $(BLOCKS_$(LEVEL))
-BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(wildcard $(BUILD)/$(block)/views/$(block)*))
+BLOCK_LEFS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef)
+BLOCK_LIBS := $(foreach block,$(BLOCKS),$(foreach corner,slow fast,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+BLOCK_TIMING := $(BLOCK_LIBS) $(foreach block,$(BLOCKS),$(foreach corner,slow fast,$(BUILD)/$(block)/views/$(block)_$(corner).insertion))
+BLOCK_LAYOUTS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
 
 export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: synth scan floorplan pdn place views picture clean FORCE
+.PHONY: synth scan floorplan pdn place stitch cts route repair finish views picture clean FORCE
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/1_scan.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+stitch: $(BUILD_DIR)/4_stitch.odb
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+repair: $(BUILD_DIR)/5_repair.odb
+finish: $(BUILD_DIR)/6_final.odb
 
 # content stamps
 # a stamp holds the hash of its stage's inputs (scripts, sources, settings and the previous
@@ -35,10 +43,13 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
 endef
 
+# a stage runs a copy of the flow scripts, since the tools read a script as they go and an edit
+# made during a run would reach it
 define run
-	@mkdir -p $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/scripts
 	@echo "$(LEVEL) $(1)"
-	@/usr/bin/time -f "$(1) %e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time $(2) \
+	@rm -rf $(BUILD_DIR)/scripts/$(1) && cp -r flow $(BUILD_DIR)/scripts/$(1)
+	@/usr/bin/time -f "$(1) %e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time $(subst flow/,$(BUILD_DIR)/scripts/$(1)/,$(2)) \
 	  > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 	@cat $(BUILD_DIR)/logs/$(1).time
 endef
@@ -53,7 +64,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 
 # scan flop swap
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v $(BLOCK_VIEWS) flow/scan_swap.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(BLOCK_LEFS) flow/scan_swap.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/1_scan.odb: $(BUILD_DIR)/scan.stamp
 	$(call run,1_scan,$(OPENROAD) flow/scan_swap.tcl)
@@ -74,22 +85,65 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 
 # placement
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(SDC_SOURCES) flow/place.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(BLOCK_LIBS) $(SDC_SOURCES) flow/place.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
+# scan stitching by location
+$(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_place.odb flow/scan_stitch.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/4_stitch.odb: $(BUILD_DIR)/stitch.stamp
+	$(call run,4_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+# clock tree, with timing and hold repair
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/4_stitch.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_stitch.odb $(BLOCK_TIMING) $(SDC_SOURCES) flow/cts.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
+	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
+
+# global and detailed routing
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_cts.odb $(BLOCK_TIMING) $(SDC_SOURCES) flow/route.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
+	$(call run,5_route,$(OPENROAD) flow/route.tcl)
+
+# routing repair at the router's markers, an eco on the routed database
+$(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(BLOCK_TIMING) $(SDC_SOURCES) flow/route_repair.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/5_repair.odb: $(BUILD_DIR)/repair.stamp
+	$(call run,5_repair,$(OPENROAD) flow/route_repair.tcl)
+
+# fill, final database, netlist and gds
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_repair.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_repair.odb $(BLOCK_LEFS) $(BLOCK_LAYOUTS) flow/finish.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.stamp
+	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+
 clean:
 	rm -rf $(BUILD_DIR)
 
-# hard-macro views of the bank for the slice, from its latest database, one session a view
-views:
-	@mkdir -p $(BUILD_DIR)/logs
-	@for view in lef slow typical fast; do \
-	  echo "$(LEVEL) view $$view"; \
-	  VIEW=$$view $(OPENROAD) flow/bank_views.tcl > $(BUILD_DIR)/logs/views_$$view.log 2>&1 \
-	    || { tail -n 20 $(BUILD_DIR)/logs/views_$$view.log; exit 1; }; \
+# hand-off views of a level from its final database, one session a view: the bank's serve the
+# slice as a hard macro
+VIEWS := lef slow typical fast spef
+views: $(BUILD_DIR)/views.stamp.done
+
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(SDC_SOURCES) flow/views.tcl flow/common.tcl,$(TOOLS))
+
+$(BUILD_DIR)/views.stamp.done: $(BUILD_DIR)/views.stamp
+	@for view in $(VIEWS); do \
+	  $(MAKE) --no-print-directory view-$$view || exit 1; \
 	done
+	@touch $@
+
+view-%:
+	$(call run,view_$*,env VIEW=$* VIEW_STAGE=6_final $(OPENROAD) flow/views.tcl)
 
 # layout picture of a stage, for runs/
 STAGE ?= 4_place
@@ -107,7 +161,7 @@ picture: $(BUILD_DIR)/$(STAGE).odb
 # Each check leaves NAME.pass only when it succeeds, and the last line counts them.
 CHECK_DIR := $(BUILD)/check
 CHECKS := model units formal bench-acl_bank bench-acl_slice flow-acl_bank early-acl_slice
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 define checked
 	@mkdir -p $(CHECK_DIR)
@@ -150,3 +204,79 @@ check-early-acl_slice:
 	  && signoff run signoff/acl_slice.toml --early $(BUILD)/acl_slice/1_synth.v -j 2 --out $(CHECK_DIR)/early-acl_slice)
 
 FORCE:
+
+# sign-off
+# every level is built from the committed files to its gds and views, then the sign-off command
+# runs whole on each level with the functional workload, and on its power and drop with the shift
+# workload, and the project's own scripts run on the final databases and netlists; each step
+# leaves NAME.pass, and the last line counts them
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_COMMANDS := acl_bank acl_bank-shift acl_slice acl_slice-shift
+SIGNOFF_SCRIPTS := floorplan-acl_bank floorplan-acl_slice targets-acl_bank targets-acl_slice \
+  scan-acl_bank scan-acl_slice four_state-acl_bank four_state-acl_slice \
+  flat_timing ir_total-func ir_total-shift
+SIGNOFF_STEPS := $(SIGNOFF_COMMANDS) $(SIGNOFF_SCRIPTS)
+OWN_DIR := $(SIGNOFF_DIR)/own
+
+.PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_COMMANDS)) signoff-flat_timing signoff-ir_total-func signoff-ir_total-shift \
+  signoff-scan-acl_bank signoff-scan-acl_slice signoff-four_state-acl_bank signoff-four_state-acl_slice
+layouts:
+	$(MAKE) --no-print-directory finish views LEVEL=acl_bank THREADS=$(THREADS)
+	$(MAKE) --no-print-directory finish views LEVEL=acl_slice THREADS=$(THREADS)
+
+signoff: layouts
+	@rm -rf $(OWN_DIR)
+	@$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_COMMANDS)); \
+	  $(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-,$(SIGNOFF_SCRIPTS)); \
+	  passed=$$(ls $(OWN_DIR)/*.pass 2>/dev/null | wc -l); \
+	  echo "signoff: $$passed passed, $$(( $(words $(SIGNOFF_STEPS)) - passed )) failed or open"; \
+	  test $$passed -eq $(words $(SIGNOFF_STEPS))
+
+define signed
+	@mkdir -p $(OWN_DIR)
+	@echo "signoff $(1): started"
+	@{ $(2); } > $(OWN_DIR)/$(1).log 2>&1 && touch $(OWN_DIR)/$(1).pass && echo "signoff $(1): passed" \
+	  || { tail -n 5 $(OWN_DIR)/$(1).log; echo "signoff $(1): FAILED or OPEN, log in $(OWN_DIR)/$(1).log"; exit 1; }
+endef
+
+# the command's own verdict: PASS passes, OPEN (every miss pending) and FAIL do not
+signoff-acl_bank:
+	$(call signed,acl_bank,signoff run signoff/acl_bank.toml -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_bank-func/report.json)
+
+signoff-acl_bank-shift:
+	$(call signed,acl_bank-shift,signoff run signoff/acl_bank.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_bank-shift)
+
+signoff-acl_slice:
+	$(call signed,acl_slice,signoff run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_slice-func/report.json)
+
+signoff-acl_slice-shift:
+	$(call signed,acl_slice-shift,signoff run signoff/acl_slice.toml -D workload=shift --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_slice-shift)
+
+signoff-floorplan-%:
+	$(call signed,floorplan-$*,openroad -python -exit tests/floorplan/check_floorplan.py $* $(BUILD)/$*/6_final.odb)
+
+signoff-targets-%:
+	$(call signed,targets-$*,bash tests/targets/run.sh $*)
+
+signoff-scan-acl_bank:
+	$(call signed,scan-acl_bank,bash tests/scan_shift/run.sh acl_bank $(BUILD)/acl_bank/6_final.v)
+
+signoff-scan-acl_slice:
+	$(call signed,scan-acl_slice,bash tests/scan_shift/run.sh acl_slice $(BUILD)/acl_slice/6_final.v $(BUILD)/acl_bank/6_final.v)
+
+signoff-four_state-acl_bank:
+	$(call signed,four_state-acl_bank,bash tests/four_state/run.sh acl_bank $(BUILD)/acl_bank/6_final.v)
+
+signoff-four_state-acl_slice:
+	$(call signed,four_state-acl_slice,bash tests/four_state/run.sh acl_slice $(BUILD)/acl_slice/6_final.v $(BUILD)/acl_bank/6_final.v)
+
+signoff-flat_timing:
+	$(call signed,flat_timing,bash tests/flat_timing/run.sh)
+
+# drop at 1.25 times workload power, from both levels' runs
+signoff-ir_total-func:
+	$(call signed,ir_total-func,python3 tests/ir_total/check_ir.py $(SIGNOFF_DIR)/acl_bank-func/report.json $(SIGNOFF_DIR)/acl_slice-func/report.json)
+
+signoff-ir_total-shift:
+	$(call signed,ir_total-shift,python3 tests/ir_total/check_ir.py $(SIGNOFF_DIR)/acl_bank-shift/report.json $(SIGNOFF_DIR)/acl_slice-shift/report.json)

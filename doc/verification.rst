@@ -172,6 +172,57 @@ stage write enable not reset                                 ``stage_enables`` f
 ring not cleared in functional mode                          ``test_clocks`` fails
 ============================================================ ========================
 
+Netlist benches
+---------------
+
+Two benches run on gate-level netlists in Icarus Verilog with the kit's cell models. Icarus stops on an internal assertion while reading ``rtl/acl_bank.sv``, so neither bench runs on the RTL. The kit has RVT models only, and ``tests/scan_shift/kit_cells.sh`` writes copies of them for the ``_L`` and ``_SL`` cells into the build folder. In these copies every flop and latch output has a delay of 10 ps, so that no flop can take its neighbour's new state in the time step of the clock edge, whatever order the simulator gives the zero-delay clock buffers. Combinational cells and the SRAM models in ``macros/`` have no delay.
+
+Each bench is run as ``run.sh LEVEL NETLIST [BANK_NETLIST]``. The slice's netlist holds the banks as black boxes, so the bank's netlist is read beside it (``build/acl_bank/6_final.v`` unless one is given). The exit status is 1 on any mismatch, and also when the bench cannot be generated, built or run.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan_shift/run.sh`` shifts a pattern through every chain of a level and works in ``build/scan_shift/<level>``. ``make_bench.py`` first reads the level's ``scan_chains.txt``, and for the slice the bank's as well (``CHAINS`` and ``BANK_CHAINS`` override their paths). It stops the run when a line cannot be read, when the chains do not take exactly the level's scan ports, or when an SDFH flop of the netlist is in no chain or a chain flop is not in the netlist. It then writes each chain's port, length and port parity, and a probe on the ``QN`` pin of every chain flop by its instance name.
+
+The bench gives ``clk`` four functional edges at 941 ps with ``test_mode`` and ``scan_en`` low, which clears the shift ring and the scan enable samples. It then stops ``clk``, raises ``test_mode`` with ``scan_en`` still low, and starts the test clock. At the bank level ``clk`` is the bank's phase, high for 1 ns in every 5 ns. At the slice level ``clk`` runs at 1.0 ns and every step is timed from ``scan_phase``. The first edge captures, ``scan_en`` is raised 0.25 ns after it and is sampled at the second edge, and every domain shifts from the third.
+
+Each chain has its own pseudo-random sequence, made from a hash of the chain and bit index, and all chains shift at once for the longest chain's length plus 40 cycles. Inputs change 0.25 ns after each ``shift_top`` edge (the bank's own edge at the bank level), so bank k takes a new bit at its edge k + 1 ns later in the same period and the top takes it at the next period. Outputs are read 0.25 ns before the next edge, when every domain has made the same number of shifts.
+
+=============================== ===================================================================================
+Check                           Rule
+=============================== ===================================================================================
+``scan_out`` of a chain         After n shifts, with n at least the chain length L, equals bit n - L of the chain's
+                                sequence, inverted when the port parity in ``scan_chains.txt`` is 1
+``QN`` of each chain flop       After n shifts, the flop at position p holds bit n - 1 - p, inverted when its input
+                                parity is 0, read at six loads (n = longest length plus 0, 8, ... 40)
+=============================== ===================================================================================
+
+A flush at the ports alone cannot see two flops of one chain swapped, because the chain keeps its length and parity, so every flop is also read at its listed position. One load tells a swapped pair apart only where their bits differ, hence the six loads.
+
+Four state
+~~~~~~~~~~
+
+``tests/four_state/run.sh`` runs a short functional sequence in which every flop, latch and SRAM word starts unknown, and works in ``build/four_state/<level>``. ``test_mode`` and ``scan_en`` are low and ``clk`` runs at 941 ps. ``rst_n`` is high for two edges and then low for exactly 8 edges, the shortest reset that *Interface* allows. The run continues with 40 idle cycles, a few beats three cycles apart, and 60 idle cycles. The outputs are sampled at every falling edge, from the first edge at which reset has taken hold (a + 3 at the slice, a + 1 at the bank, with a the first edge that samples ``rst_n`` low).
+
+======= ===================================================== ==================================================
+Level   Never unknown                                         Never unknown while the valid output is high
+======= ===================================================== ==================================================
+slice   ``result_valid``, ``result_read``, ``result_hit``,    (every result output is checked in every cycle)
+        ``result_rule``, ``result_data``, and ``scan_phase``
+        from the first edge
+bank    ``win_valid``                                         ``win_kind``, ``win_hit``, ``win_index``,
+                                                              ``win_data``
+======= ===================================================== ==================================================
+
+The bank's ``win_kind``, ``win_hit``, ``win_index`` and ``win_data`` are loaded only with a reply, so they stay unknown from power-up until the first one.
+
+The beats are chosen so that every reply is defined although the tables start unknown. At the slice they are a search with every rule enable clear, a read of the discard count, a write and a read of a rule-enable lane, of a begin value and of an action, and a reserved beat, which give five result beats. At the bank they are a search with every enable clear, a write and a read of an enable lane, a staging write copied into a stage row and read back, and a pass, which give four replies. The run also fails when the number of replies differs from this. Their values are written to ``run.log`` and are not compared.
+
+Limits of the netlist benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither bench has timing. The scan shift bench checks the chains' connections and order, the test clocks and the scan enable path at zero delay, and leaves setup and hold on the chains to STA. It makes no capture, and the shift ring and the scan enable samples, which are not scanned, are checked only through their effect on the shift. The four-state bench runs one reset and a handful of beats, does not enter the test modes, and compares no result value. The SRAM models take an unknown chip enable as low, so an unknown enable does not make their contents or outputs unknown.
+
 Not covered
 -----------
 

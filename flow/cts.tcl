@@ -8,9 +8,29 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the trunk follows the bank's column, and the top's domains come through clock muxes
-if {$level ne "acl_bank"} {
-  utl::error FLW 66 "cts.tcl builds the bank's tree, not that of $level"
+# sta pin of an odb pin
+proc sta_pin {iterm} {
+  sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# driver of a clock net, where it is a buffer, an inverter or a clock gate; the tree stops at a
+# port or a clock mux
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver_any {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 58 "net [$net getName] has no driving instance"
 }
 
 # sram clock pins off the tree
@@ -24,82 +44,184 @@ foreach inst [$block getInsts] {
   }
 }
 
-# trunk
-# a binary tree of buffers up and down the middle of the cell strip gives each band of about
-# 90 um a tap at the same wire length from the clock pin, and the clock gates and ungated
-# registers of a band hang on its tap, so registers that talk to each other part late on the
-# clock and leave little latency to on-chip variation
-set core [$block getCoreArea]
-set strip_right [$core xMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set strip_right [expr {min($strip_right, [[$inst getBBox] xMin])}]
+if {$level eq "acl_bank"} {
+  # trunk
+  # a binary tree of buffers up and down the middle of the cell strip gives each band of about
+  # 90 um a tap at the same wire length from the clock pin, and the clock gates and ungated
+  # registers of a band hang on its tap, so registers that talk to each other part late on the
+  # clock and leave little latency to on-chip variation
+  set core [$block getCoreArea]
+  set strip_right [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set strip_right [expr {min($strip_right, [[$inst getBBox] xMin])}]
+    }
   }
-}
-set trunk_x [expr {([$core xMin] + $strip_right) / 2}]
-set core_height [expr {double([$core dy])}]
-set tap_level [expr {int(ceil(log($core_height / $dbu / 100.0) / log(2)))}]
-set trunk_master [[ord::get_db] findMaster BUFx16f$primary_suffix]
-set clock_net [[$block findBTerm clk] getNet]
-set parents [list $clock_net]
-for {set tier 0} {$tier <= $tap_level} {incr tier} {
-  set count [expr {1 << $tier}]
-  set nets {}
-  for {set i 0} {$i < $count} {incr i} {
-    set name clock_trunk_${tier}_$i
-    set buffer [odb::dbInst_create $block $trunk_master $name]
-    set net [odb::dbNet_create $block $name]
+  set trunk_x [expr {([$core xMin] + $strip_right) / 2}]
+  set core_height [expr {double([$core dy])}]
+  set tap_level [expr {int(ceil(log($core_height / $dbu / 100.0) / log(2)))}]
+  set trunk_master [[ord::get_db] findMaster BUFx16f$primary_suffix]
+  set clock_net [[$block findBTerm clk] getNet]
+
+  # entry
+  # the clock pin is on the bottom edge, so two buffers carry the clock up the strip to the
+  # trunk's root at mid height, about 120 um apart
+  set parent $clock_net
+  foreach step {1 2} {
+    set buffer [odb::dbInst_create $block $trunk_master clock_entry_$step]
+    set net [odb::dbNet_create $block clock_entry_net_$step]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $parents [expr {$i / 2}]]
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $buffer setLocation $trunk_x [expr {int([$core yMin] + (2 * $i + 1) * $core_height / (2 * $count))}]
+    $buffer setLocation $trunk_x [expr {int([$core yMin] + $step * $core_height / 6)}]
     $buffer setPlacementStatus PLACED
-    lappend nets $net
+    set parent $net
   }
-  set parents $nets
-}
-set taps $parents
+  set parents [list $parent]
+  for {set tier 0} {$tier <= $tap_level} {incr tier} {
+    set count [expr {1 << $tier}]
+    set nets {}
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block $trunk_master clock_trunk_${tier}_$i]
+      set net [odb::dbNet_create $block clock_trunk_net_${tier}_$i]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [lindex $parents [expr {$i / 2}]]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $trunk_x [expr {int([$core yMin] + (2 * $i + 1) * $core_height / (2 * $count))}]
+      $buffer setPlacementStatus PLACED
+      lappend nets $net
+    }
+    set parents $nets
+  }
+  set taps $parents
 
-set sinks {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
-    lappend sinks $iterm
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^clock_(trunk|entry)_} [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
   }
-}
-foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
-  set band [expr {int((([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) * [llength $taps] / $core_height)}]
-  $iterm disconnect
-  $iterm connect [lindex $taps [expr {max(0, min($band, [llength $taps] - 1))}]]
-}
-utl::info FLW 65 "[llength $sinks] clock sinks on [llength $taps] taps"
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set band [expr {int((([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) * [llength $taps] / $core_height)}]
+    $iterm disconnect
+    $iterm connect [lindex $taps [expr {max(0, min($band, [llength $taps] - 1))}]]
+  }
+  utl::info FLW 65 "[llength $sinks] clock sinks on [llength $taps] taps"
 
-# trees below the clock gates
-# a tap drives its few sinks itself, and only the gated nets are named so that the trunk is kept
-set tree_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  # trees below the clock gates
+  # a tap drives its few sinks itself, and only the gated nets are named so that the trunk is kept
+  set tree_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+} else {
+  # bank clock pins off the tree
+  # each bank's clock comes from its own mux, and its pin is hung back on once the top's tree is
+  # built, with the delay that brings the bank's registers level with the top's
+  set bank_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "acl_bank"} {
+      set pin [$inst findITerm clk]
+      lappend bank_pins [list $pin [$pin getNet]]
+      $pin disconnect
+    }
+  }
+
+  # the top's tree starts at its clock mux
+  set top_mux [$block findInst u_clock_mux_top.u_select]
+  if {$top_mux eq "NULL"} {
+    utl::error FLW 66 "no top clock mux u_clock_mux_top.u_select"
+  }
+
+  # repair buffers on the clock cells' nets
+  # placement buffered these nets as data, at places that the moves below leave behind, so the
+  # buffers go and the nets are built again from the new places
+  proc unbuffer {net} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || [regexp {^(u_clock_buffer_|input|output)} [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      unbuffer $output
+      foreach load [$output getITerms] {
+        if {$load ne [$inst findITerm Y]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  unbuffer [[$block findBTerm clk] getNet]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_(shift_ring|clock_buffer_|clock_mux_)} [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          unbuffer [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach entry $bank_pins {
+    unbuffer [lindex $entry 1]
+  }
+
+  # clock cells in the band below the banks
+  # the placer pulls the ring and the bank muxes toward the middle of the channels, from where no
+  # wire can cross a bank, so they move to the bottom band, each mux below its bank's clock pin
+  set bank_bottom [[$block getDieArea] yMax]
+  foreach entry $bank_pins {
+    set bank_bottom [expr {min($bank_bottom, [[[[lindex $entry 0] getInst] getBBox] yMin])}]
+  }
+  set row_height [[[[ord::get_db] findMaster $tap_cell] getSite] getHeight]
+  set band_y [expr {$bank_bottom - 6 * $dbu}]
+  set pin_xs {}
+  foreach entry $bank_pins {
+    lassign $entry pin net
+    set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    lappend pin_xs $pin_x
+    [[net_driver_any $net] getInst] setLocation [expr {$pin_x - $dbu}] $band_y
+  }
+  set ring_x [lindex [lsort -integer $pin_xs] [expr {[llength $pin_xs] / 2}]]
+  set offset 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_(shift_ring|clock_buffer_)} [$inst getName]]} {
+      $inst setLocation [expr {$ring_x + $offset}] [expr {$band_y - 4 * $row_height}]
+      incr offset [expr {2 * $dbu}]
+    }
+  }
+
+  # core clock feed
+  # the clock port lies right of the banks, so a strong buffer in the band drives the ring and the
+  # bank muxes, and the port's own net keeps to the top's mux and that buffer
+  set feed_loads {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $top_mux} {
+      lappend feed_loads [sta_pin $iterm]
+    }
+  }
+  insert_buffer -buffer_cell BUFx16f$primary_suffix -load_pins $feed_loads \
+    -location [list [expr {double($ring_x) / $dbu}] [expr {double($band_y - 2 * $row_height) / $dbu}]] \
+    -buffer_name clock_feed_ -net_name clock_feed_net_
+  set top_clock_net [[$top_mux findITerm Y] getNet]
+  set tree_nets [list [$top_clock_net getName]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
   }
 }
+
 set clock_buffers [lmap size {4 8 12} {string cat BUFx$size $primary_suffix}]
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
-
-# sta pin of an odb pin
-proc sta_pin {iterm} {
-  sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # clock nets above a pin, nearest first, up to the nearest clock gate
 proc ungated_nets {iterm} {
@@ -152,7 +274,13 @@ proc group_latency {} {
     if {[$iterm getNet] eq "NULL" || [$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
-    dict lappend members [clock_group $iterm] $pin
+    # the ring runs on the raw clock, apart from the balanced trees
+    set group [clock_group $iterm]
+    if {[lindex $group 0] eq "net" && ([net_driver [lindex $group 1]] eq "NULL"
+        || [string match clock_feed_* [[[net_driver [lindex $group 1]] getInst] getName]])} {
+      continue
+    }
+    dict lappend members $group $pin
   }
   set latency {}
   set groups {}
@@ -171,6 +299,61 @@ proc group_latency {} {
   return $latency
 }
 
+# bank clocks and the top's root delay
+# a bank's registers sit a whole tree below its clock pin, so the pins go back on their muxes and
+# the top's tree gets a chain of buffers at its root that brings its registers to the latest bank
+# pin's arrival plus the bank's own insertion
+set balance_floor 0.0
+if {$level ne "acl_bank"} {
+  foreach entry $bank_pins {
+    lassign $entry pin net
+    $pin connect $net
+  }
+  set insertion_file [file dirname $build_dir]/acl_bank/views/acl_bank_slow.insertion
+  set file [open $insertion_file]
+  if {![regexp {mean ([0-9.]+)} [read $file] -> bank_insertion]} {
+    utl::error FLW 67 "no mean insertion in $insertion_file"
+  }
+  close $file
+
+  proc bank_arrival {pin} {
+    estimate_parasitics -placement
+    return [get_property [sta_pin $pin] arrival_max_rise]
+  }
+  proc latest_bank {} {
+    return [tcl::mathfunc::max {*}[lmap entry $::bank_pins {bank_arrival [lindex $entry 0]}]]
+  }
+
+  set root_loads {}
+  foreach iterm [$top_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_loads [sta_pin $iterm]
+    }
+  }
+  set root_location [lmap value [$top_mux getLocation] {expr {double($value) / $dbu}}]
+  set bank_target [expr {[latest_bank] + $bank_insertion}]
+  set top_latest [tcl::mathfunc::max {*}[dict values [group_latency]]]
+  set root_count 0
+  set gain 15.0
+  while {$top_latest < $bank_target - 10.0} {
+    set count [expr {max(1, int(0.8 * ($bank_target - $top_latest) / $gain))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx4$primary_suffix -load_pins $root_loads -location $root_location \
+        -buffer_name clock_root_ -net_name clock_root_net_
+    }
+    incr root_count $count
+    set previous $top_latest
+    set top_latest [tcl::mathfunc::max {*}[dict values [group_latency]]]
+    set gain [expr {max(($top_latest - $previous) / $count, 3.0)}]
+    if {$root_count > 60} {
+      utl::error FLW 68 "the top's root chain reached $root_count buffers short of $bank_target ps"
+    }
+  }
+  set balance_floor $bank_target
+  utl::info FLW 69 [format "bank registers at %.1f ps at SS (insertion %.1f), top at %.1f after %d root buffers" \
+    $bank_target $bank_insertion $top_latest $root_count]
+}
+
 # clock balance
 # the groups below the clock gates come out up to 190 ps apart at SS while each is tight, so delay
 # buffers in front of the early gates and early ungated registers bring every group to the latest
@@ -184,8 +367,10 @@ set target ""
 for {set pass 0} {$pass < 6} {incr pass} {
   set latency [group_latency]
   if {$target eq ""} {
+    set earliest [lrange [lsort -real -stride 2 -index 1 $latency] 0 5]
+    utl::info FLW 59 "earliest groups before balance: $earliest"
     set initial $latency
-    set target [tcl::mathfunc::max {*}[dict values $latency]]
+    set target [tcl::mathfunc::max {*}[dict values $latency] $balance_floor]
   }
   dict for {name count} $changed {
     dict set gains $name [expr {max(([dict get $latency $name] - [dict get $previous $name]) / $count, 5.0)}]
@@ -219,7 +404,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell BUFx[dict get $sizes $name]_ASAP7_75t_R -load_pins $pins \
-        -location [list $x $y] -buffer_name clock_balance_ -net_name clock_balance_
+        -location [list $x $y] -buffer_name clock_balance_ -net_name clock_balance_net_
       dict lappend chains $name [[net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
     }
     dict set changed $name $count
@@ -275,6 +460,27 @@ set values [dict values [group_latency]]
 utl::info FLW 61 [format "balanced: %d groups from %.1f to %.1f ps at SS, %d delay buffers" \
   [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $buffer_count]
 
+# bank pins
+# each bank pin is delayed until the bank's registers reach the balanced top within 10 ps
+if {$level ne "acl_bank"} {
+  foreach entry $bank_pins {
+    set pin [lindex $entry 0]
+    set box [$pin getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - 3.0}]]
+    set count 0
+    while {[bank_arrival $pin] + $bank_insertion < $target - 10.0} {
+      insert_buffer -buffer_cell BUFx4$primary_suffix -load_pins [list [sta_pin $pin]] -location $location \
+        -buffer_name clock_bank_ -net_name clock_bank_net_
+      incr count
+      if {$count > 40} {
+        utl::error FLW 76 "[[$pin getInst] getName] stays early after $count buffers"
+      }
+    }
+    utl::info FLW 77 [format "%s: registers at %.1f ps at SS after %d buffers" [[$pin getInst] getName] \
+      [expr {[bank_arrival $pin] + $bank_insertion}] $count]
+  }
+}
+
 # sram clocks
 # each sram clock pin gets a buffer of its own, fed from the deepest ungated net above most of the
 # registers that drive its inputs, so that their clock gates and delay buffers put the offset on
@@ -328,9 +534,10 @@ foreach sram_pin $sram_pins {
     utl::error FLW 64 "no clock net gives [$sram getName] an offset of $minimum_offset ps"
   }
 
-  set name sram_clock_[llength $offsets]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] $name]
-  set net [odb::dbNet_create $block $name]
+  # a net named like its driver would clash with it in the written netlist
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] \
+    sram_clock_[llength $offsets]]
+  set net [odb::dbNet_create $block sram_clock_net_[llength $offsets]]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [lindex $chosen 0]
   [$buffer findITerm Y] connect $net
@@ -428,6 +635,21 @@ foreach corner {slow fast} side {max min} {
     [lindex $arrivals 0] [lindex $arrivals end] \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# bank registers against the top's, from each bank pin and the bank's own insertion
+if {$level ne "acl_bank"} {
+  foreach corner {slow fast} side {max min} {
+    set file [open [file dirname $build_dir]/acl_bank/views/acl_bank_$corner.insertion]
+    regexp {mean ([0-9.]+)} [read $file] -> insertion
+    close $file
+    foreach entry $bank_pins {
+      set pin [sta_pin [lindex $entry 0]]
+      set arrival [get_property $pin arrival_${side}_rise]
+      lappend lines [format "%s %s: pin %.1f ps, registers %.1f ps" [get_full_name $pin] $corner \
+        $arrival [expr {$arrival + $insertion}]]
+    }
+  }
 }
 
 # hold buffer share

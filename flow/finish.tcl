@@ -1,6 +1,18 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
-load_stage 5_route
+load_stage 5_repair
+
+# fill
+# every row is filled for the deck, with plain filler of each threshold voltage's implant, since
+# decap would put M1 over the routed wires
+set fill_cells {}
+foreach vt $vts {
+  foreach name {FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_[string map {VT {}} $vt]
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
 
 # supplies
 global_connect

@@ -62,6 +62,7 @@ if {$antenna_nets > 0} {
 set_thread_count $thread_count
 set drc_report $build_dir/reports/5_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 7 -verbose 1
+report_stage 5_route
 save_stage 5_route
 
 # router violations
@@ -71,7 +72,13 @@ if {![file exists $drc_report]} {
 set report [open $drc_report]
 set violations [regexp -all {violation type} [read $report]]
 close $report
-utl::info FLW 74 "$violations router violations after detailed routing"
+# a routed database with violations goes on to the gds, so that sign-off reports on it, and the
+# count stands in the stage report
 if {$violations > 0} {
-  utl::error FLW 75 "detailed routing left $violations violations, listed in $drc_report"
+  utl::warn FLW 75 "detailed routing left $violations violations, listed in $drc_report"
+} else {
+  utl::info FLW 74 "no router violations after detailed routing"
 }
+set summary [open $build_dir/reports/5_route.rpt a]
+puts $summary "router violations $violations"
+close $summary

@@ -1,5 +1,10 @@
-include = "signoff/acl_bank.limits.toml"
+include = ["signoff/acl_bank.limits.toml", "signoff/acl_bank_power_$workload.toml"]
+name = "acl_bank-$workload"
 design = "designs/acl_bank.json"
+
+# workload of the power and drop checks: func, or shift with -D workload=shift
+[vars]
+workload = "func"
 
 [files]
 synth = "build/acl_bank/1_synth.v"

@@ -1,6 +1,11 @@
-include = ["signoff/acl_slice.limits.toml", "flow/acl_slice/bumps.toml"]
+include = ["signoff/acl_slice.limits.toml", "flow/acl_slice/bumps.toml", "signoff/acl_slice_power_$workload.toml"]
+name = "acl_slice-$workload"
 design = "design.json"
 patience = 4
+
+# workload of the power and drop checks: func, or shift with -D workload=shift
+[vars]
+workload = "func"
 
 [files]
 synth = "build/acl_slice/1_synth.v"
@@ -36,6 +41,7 @@ name = "acl_bank"
 lef = "build/acl_bank/views/acl_bank.lef"
 gds = "build/acl_bank/6_final.gds"
 lib = { slow = "build/acl_bank/views/acl_bank_slow.lib", typical = "build/acl_bank/views/acl_bank_typical.lib", fast = "build/acl_bank/views/acl_bank_fast.lib" }
+report = "build/signoff/acl_bank-func/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -80,10 +80,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
 
 # pins
-# slots enter on the top edge and results leave on the bottom edge, both over the cell strip and
-# in bus order, and the clock enters the left edge at mid height, the centre of the registers
+# slots and the reset enter on the top edge, and results, scan, test mode and the clock leave or
+# enter on the bottom edge, all over the cell strip and in bus order; the clock pin sits below the
+# middle of the strip, where the trunk runs, on an M5 track
 set strip_right [expr {$column_x - 2}]
-set head_pins {rst_n test_mode slot_valid}
+set head_pins {rst_n slot_valid}
 set tail_pins {win_valid win_hit}
 foreach bus {slot_kind slot_data} {
   lappend head_pins {*}[lsort -dictionary [lmap port [get_ports $bus\[*\]] {get_name $port}]]
@@ -91,11 +92,12 @@ foreach bus {slot_kind slot_data} {
 foreach bus {win_kind win_index win_data scan_in scan_out} {
   lappend tail_pins {*}[lsort -dictionary [lmap port [get_ports $bus\[*\]] {get_name $port}]]
 }
-lappend tail_pins scan_en
+lappend tail_pins scan_en test_mode
 set_io_pin_constraint -region top:2-$strip_right -pin_names $head_pins -group -order
 set_io_pin_constraint -region bottom:2-$strip_right -pin_names $tail_pins -group -order
-place_pin -pin_name clk -layer M4 -location [list 0 [format %.3f [expr {$margin + $core_height / 2}]]] \
-  -pin_size {0.144 0.024} -force_to_die_boundary
+set clock_x [expr {0.012 + 0.048 * round(($margin + $column_x) / 2 / 0.048)}]
+place_pin -pin_name clk -layer M5 -location [list [format %.3f $clock_x] 0] -pin_size {0.024 0.144} \
+  -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 6 -min_distance_in_tracks
 
 report_stage 2_floorplan

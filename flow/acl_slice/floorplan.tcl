@@ -139,12 +139,14 @@ proc port_names {pattern} {
 # key and control pins
 set key_pins [concat key_valid [port_names key_data*]]
 place_pin_group [lrange $key_pins 0 64] M4 [expr {$notch_y + 0.5}] $notch_x 7 -1
-set controls_x [place_pin_group [lrange $key_pins 65 end] M5 [expr {$notch_x + 0.5}] $notch_y 7 -1]
-place_pin_group {clk rst_n test_mode scan_en scan_phase} M5 [expr {$controls_x + 2.0}] $notch_y 21 -1
+place_pin_group [lrange $key_pins 65 end] M5 [expr {$notch_x + 0.5}] $notch_y 7 -1
 
-# result pins
+# result and control pins
+# the controls sit on the bottom edge just right of the banks, whose clock pins are on their own
+# bottom edges, so the clock reaches them along the bottom band
+set result_x [expr {$notch_x - 42.0}]
 set result_pins [concat result_valid result_read result_hit [port_names result_rule*] [port_names result_data*]]
-place_pin_group $result_pins M5 [expr {$notch_x - 42.0}] 0 9 1
+place_pin_group $result_pins M5 $result_x 0 9 1
 
 # scan pins
 set bank_index 0
@@ -159,9 +161,10 @@ foreach bank $banks {
   }
   incr bank_index
 }
+place_pin_group {clk rst_n test_mode scan_en scan_phase} M5 [expr {$banks_right + 4.0}] 0 21 1
 set top_chains {32 33 34 35}
 place_pin_group [concat [lmap bit $top_chains {format scan_in\[%d\] $bit}] \
-  [lmap bit $top_chains {format scan_out\[%d\] $bit}]] M5 [expr {$banks_right + 4.0}] 0 9 1
+  [lmap bit $top_chains {format scan_out\[%d\] $bit}]] M5 [expr {$result_x - 6.0}] 0 9 1
 
 utl::info FLW 41 [format "die L of side %.3f um, notch from (%.3f, %.3f), bank channel %.3f um" \
   $side $notch_x $notch_y $channel]

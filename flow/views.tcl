@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $thread_count
+
+set view $::env(VIEW)
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
+file mkdir $views_dir
+
+# database
+set database $build_dir/$::env(VIEW_STAGE).odb
+if {![file exists $database]} {
+  utl::error FLW 71 "no $level database $database"
+}
+utl::info FLW 72 "writing the $view view from $database"
+
+# abstract
+# Each layer that the bank uses is obstructed over its whole area, so the top crosses it on M7
+# alone.
+if {$view eq "lef"} {
+  read_db $database
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+  exit
+}
+
+# parasitics
+# one extraction with the platform's rules, as the flow's own timing used it
+if {$view eq "spef"} {
+  read_libraries slow
+  read_db $database
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views_dir/$level.spef
+  exit
+}
+
+# timing model
+# One corner a session, because with several loaded the fast model takes the slow
+# clock-to-output.
+set corner_process [dict merge {typical TT} $corner_process]
+if {![dict exists $corner_process $view]} {
+  utl::error FLW 73 "VIEW is lef, spef or one of [dict keys $corner_process], not $view"
+}
+read_libraries $view
+read_db $database
+source /opt/signoff/sdc.tcl
+
+# stage reached
+set block [ord::get_db_block]
+set placed 0
+set routed 0
+set tree_built 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isPlaced] && ![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    set placed 1
+  }
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built $tree_built
+
+# constraints without port drivers
+# write_timing_model counts an input's driving cell into every arc from it, which the top's
+# own drivers would then count again, so the constraints are read with that command disabled.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_constraints
+
+# parasitics
+set_parasitics_model
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {$placed} {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
+
+# register insertion
+# the top balances its own registers to the mean clock arrival at the bank's registers, which the
+# parasitics
+# one extraction with the platform's rules, as the flow's own timing used it
+if {$view eq "spef"} {
+  read_libraries slow
+  read_db $database
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views_dir/$level.spef
+  exit
+}
+
+# timing model hides inside its arcs; clock gates and srams are early by design and left out
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend arrivals [get_property $pin [expr {$view eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]]
+  }
+}
+if {[llength $arrivals] == 0} {
+  utl::error FLW 75 "no register clock pins in $level"
+}
+set arrivals [lsort -real $arrivals]
+set insertion [open $views_dir/${level}_$view.insertion w]
+puts $insertion [format "mean %.1f min %.1f max %.1f" \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+close $insertion
+utl::info FLW 74 [format "${level}_%s.lib written, placed %d, routed %d, clock tree %d" \
+  $view $placed $routed $tree_built]
