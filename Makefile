@@ -130,7 +130,7 @@ clean:
 
 # hand-off views of a level from its final database, one session a view: the bank's serve the
 # slice as a hard macro
-VIEWS := lef slow typical fast spef
+VIEWS := lef slow typical fast spef sdc_func sdc_shift sdc_capture
 views: $(BUILD_DIR)/views.stamp.done
 
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb FORCE
@@ -272,7 +272,9 @@ signoff-four_state-acl_slice:
 	$(call signed,four_state-acl_slice,bash tests/four_state/run.sh acl_slice $(BUILD)/acl_slice/6_final.v $(BUILD)/acl_bank/6_final.v)
 
 signoff-flat_timing:
-	$(call signed,flat_timing,bash tests/flat_timing/run.sh)
+	$(call signed,flat_timing,bash tests/flat_timing/run.sh --out $(OWN_DIR)/flat_timing \
+	  --top $(SIGNOFF_DIR)/acl_slice-func/layout/final.v --bank $(SIGNOFF_DIR)/acl_bank-func/layout/final.v \
+	  $(foreach level,acl_slice acl_bank,$(foreach corner,slow fast,$(SIGNOFF_DIR)/$(level)-func/parasitics/$(corner).spef)))
 
 # drop at 1.25 times workload power, from both levels' runs
 signoff-ir_total-func:

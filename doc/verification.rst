@@ -218,6 +218,13 @@ The bank's ``win_kind``, ``win_hit``, ``win_index`` and ``win_data`` are loaded 
 
 The beats are chosen so that every reply is defined although the tables start unknown. At the slice they are a search with every rule enable clear, a read of the discard count, a write and a read of a rule-enable lane, of a begin value and of an action, and a reserved beat, which give five result beats. At the bank they are a search with every enable clear, a write and a read of an enable lane, a staging write copied into a stage row and read back, and a pass, which give four replies. The run also fails when the number of replies differs from this. Their values are written to ``run.log`` and are not compared.
 
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times each level alone, and at the top the banks are their Liberty abstracts, so no sign-off check times a path across a bank boundary through the bank's own cells. ``tests/flat_timing/run.sh`` times the whole slice flat in OpenSTA. It links the top's final netlist with the bank's final netlist for each of ``u_bank0`` to ``u_bank3``, reads the top's SPEF and then the bank's SPEF once for each instance, and reads each mode's constraints after ``/opt/signoff/sdc.tcl`` as the flow does, with clocks propagated. Each mode is timed at SS and at FF in a session of its own. The SPEFs are the ones that sign-off extracts for each level (``parasitics/slow.spef`` and ``parasitics/fast.spef`` under the ``--out`` folder of ``signoff run signoff/<level>.toml --only parasitics``), so the flat run and the levels' own runs see the same parasitics. The script prints the worst setup and hold slack of each mode and corner, the worst across a bank boundary and the worst inside each bank, and writes the paths to ``<mode>_<corner>.rpt``. It fails on negative slack, a missing input, a cell with no Liberty view, a loaded net without parasitics, an unconstrained endpoint, or a constraint that matches nothing.
+
+Flat figures can differ from the levels' own for two reasons. A bank's clock pin is driven by the top's clock tree rather than by the driving cell of the bank's constraints. The port budgets count from the mean clock arrival over every register of the slice, the banks' included, while the top's own run counts only its own registers, and the pin that was used is printed in each report. ``--no-spef`` times the netlists without parasitics during development, and its figures are not sign-off figures.
+
 Limits of the netlist benches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

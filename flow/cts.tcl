@@ -136,6 +136,27 @@ if {$level eq "acl_bank"} {
     utl::error FLW 66 "no top clock mux u_clock_mux_top.u_select"
   }
 
+  # clones of the clock muxes
+  # placement's timing repair can clone a clock mux, and the copy would clock its registers apart
+  # from the tree, so their clock pins go back to the mux and the copy goes
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_(u_clock_mux_\w+\.u_select)$} [$inst getName]]} {
+      continue
+    }
+    set original [$block findInst [regsub {^clone_\d+_} [$inst getName] {}]]
+    set net [[$original findITerm Y] getNet]
+    set clone_net [[$inst findITerm Y] getNet]
+    foreach iterm [$clone_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    utl::info FLW 56 "[$inst getName] merged back into [$original getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+  }
+
   # repair buffers on the clock cells' nets
   # placement buffered these nets as data, at places that the moves below leave behind, so the
   # buffers go and the nets are built again from the new places
@@ -197,12 +218,43 @@ if {$level eq "acl_bank"} {
     }
   }
 
+  # top clock root
+  # the port is on the bottom edge while the top's registers spread over the whole L, so the top's
+  # mux moves to the centre of its sinks, which shortens the tree's longest branch, and two strong
+  # buffers carry the clock from the port to it
+  set top_clock_net [[$top_mux findITerm Y] getNet]
+  unbuffer $top_clock_net
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$top_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set root_x [expr {int($sum_x / $count)}]
+  set root_y [expr {int($sum_y / $count)}]
+  $top_mux setLocation $root_x $root_y
+  set port_box [[$block findBTerm clk] getBBox]
+  foreach fraction {0.33 0.67} {
+    insert_buffer -buffer_cell BUFx16f$primary_suffix -load_pins [list [sta_pin [$top_mux findITerm A1]]] \
+      -location [list [expr {([$port_box xMin] + $fraction * ($root_x - [$port_box xMin])) / $dbu}] \
+                      [expr {([$port_box yMin] + $fraction * ($root_y - [$port_box yMin])) / $dbu}]] \
+      -buffer_name clock_root_feed_ -net_name clock_root_feed_net_
+  }
+  utl::info FLW 57 [format "top clock root at (%.1f, %.1f) um, the centre of %d sinks" \
+    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] $count]
+
   # core clock feed
   # the clock port lies right of the banks, so a strong buffer in the band drives the ring and the
   # bank muxes, and the port's own net keeps to the top's mux and that buffer
   set feed_loads {}
   foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $top_mux} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $top_mux
+        && ![string match clock_root_feed_* [[$iterm getInst] getName]]} {
       lappend feed_loads [sta_pin $iterm]
     }
   }
@@ -367,8 +419,8 @@ set target ""
 for {set pass 0} {$pass < 6} {incr pass} {
   set latency [group_latency]
   if {$target eq ""} {
-    set earliest [lrange [lsort -real -stride 2 -index 1 $latency] 0 5]
-    utl::info FLW 59 "earliest groups before balance: $earliest"
+    set order [lsort -real -stride 2 -index 1 $latency]
+    utl::info FLW 59 "earliest groups before balance: [lrange $order 0 5], latest: [lrange $order end-5 end]"
     set initial $latency
     set target [tcl::mathfunc::max {*}[dict values $latency] $balance_floor]
   }
@@ -590,6 +642,13 @@ foreach entry $offsets {
   lappend lines $line
 }
 utl::info FLW 62 "sram clocks at FF:\n[join $lines \n]"
+
+# the clock muxes and buffers stay as they are through the repairs
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_(mux|buffer)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # constraints with the built tree
 # port budgets count from the mean arrival at the registers, which exists only now

@@ -32,12 +32,23 @@ if {$view eq "spef"} {
   exit
 }
 
+# constraints of each mode, as the flow and sign-off read them, written flat for hand-off
+if {[regexp {^sdc_(func|shift|capture)$} $view -> mode]} {
+  read_libraries slow
+  read_db $database
+  set ::clock_tree_built 1
+  set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] ${level}_$mode.sdc]
+  read_constraints
+  write_sdc -no_timestamp $views_dir/${level}_$mode.sdc
+  exit
+}
+
 # timing model
 # One corner a session, because with several loaded the fast model takes the slow
 # clock-to-output.
 set corner_process [dict merge {typical TT} $corner_process]
 if {![dict exists $corner_process $view]} {
-  utl::error FLW 73 "VIEW is lef, spef or one of [dict keys $corner_process], not $view"
+  utl::error FLW 73 "VIEW is lef, spef, sdc_MODE or one of [dict keys $corner_process], not $view"
 }
 read_libraries $view
 read_db $database

@@ -46,11 +46,12 @@ foreach inst [$block getInsts] {
 # outline
 # the height holds the sram column and a band of rows above and below it, and the width gives
 # 54% utilization with two endcaps a row and a tap in every other row
-set band 5.0
+set band 4.4
 set utilization 0.54
 set tap_master [$db findMaster $tap_cell]
 set tap_size [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set column_height [expr {$stage_count * $sram_height}]
+set sram_gap 0.096
+set column_height [expr {$stage_count * $sram_height + ($stage_count - 1) * $sram_gap}]
 set row_count [expr {int(ceil(($column_height + 2 * $band) / $row_height))}]
 set core_height [expr {$row_count * $row_height}]
 set tap_area [expr {2.5 * $row_count * $tap_size}]
@@ -65,11 +66,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 # sram column
 # the column stands flush with the right edge of the core, so no short row without taps is left
 # beside it, and origins on the 48 nm grid put every sram pin on an M4 track
+# the macros stand two tracks apart, because abutted ones put the lower macro's M4 obstruction,
+# which counts as wide metal, 48 nm from the upper macro's first pin, where 72 nm are needed
 set column_x [format %.3f [expr {$margin + $core_width - $sram_width}]]
 set column_y [expr {round(($margin + ($core_height - $column_height) / 2) / 0.048) * 0.048}]
 foreach pair $stages {
   lassign $pair stage inst
-  set y [format %.3f [expr {$column_y + ($stage_count - 1 - $stage) * $sram_height}]]
+  set y [format %.3f [expr {$column_y + ($stage_count - 1 - $stage) * ($sram_height + $sram_gap)}]]
   place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation R0 -exact
 }
 check_macros

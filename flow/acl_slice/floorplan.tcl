@@ -72,13 +72,16 @@ foreach bank $banks {
 set banks_right [expr {$bank_x - $channel}]
 
 # encoder column
+# macros in a column stand two tracks apart, because abutted ones put the lower macro's M4
+# obstruction, which counts as wide metal, 48 nm from the upper macro's first pin
+set sram_gap 0.096
 set key_span 24.0
 set column_x [expr {$notch_x - $margin - $encoder_width}]
 set column_y [expr {ceil(($notch_y + $key_span) / 0.048) * 0.048}]
 foreach sram $encoder_srams {
   place_macro -macro_name [$sram getName] -location [list [format %.3f $column_x] [format %.3f $column_y]] \
     -orientation R0 -exact
-  set column_y [expr {$column_y + $encoder_height}]
+  set column_y [expr {$column_y + $encoder_height + $sram_gap}]
 }
 
 # action column
@@ -87,7 +90,7 @@ set action_y [expr {ceil($bank_y / 0.048) * 0.048}]
 foreach sram $action_srams {
   place_macro -macro_name [$sram getName] -location [list [format %.3f $action_x] [format %.3f $action_y]] \
     -orientation R0 -exact
-  set action_y [expr {$action_y + $action_height}]
+  set action_y [expr {$action_y + $action_height + $sram_gap}]
 }
 set action_right [expr {$action_x + $action_width}]
 check_macros

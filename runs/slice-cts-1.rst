@@ -1,0 +1,40 @@
+slice-cts-1: first clock trees of the slice, stopped at global route
+====================================================================
+
+The slice was taken through stitching, its clock tree and global routing three times with trial bank views, written from the bank's clock-tree database. Each run stopped before detailed routing, and each showed a fault of the clock plan that the next run fixed.
+
+Stitching gave four top chains of 479 flops, shorter than the banks' 727 and 728, all on the top's domain, with the ring left out because it makes the shift clocks.
+
+Run 1 had the bank clock pins in the middle of the banks' left edges, as bank-route-1 drew them. The placer put the ring and the bank clock muxes in the channels at mid height, beside those pins. From there no wire can reach another bank's pin, because the top routes only vertically over a bank, and global routing overflowed on 1,096 edges with 1.6% of the resources in use.
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:clock_bank_drive_net_6799
+        comment: capacity:0 usage:1 overflow:1
+    Total          41329383        679003            1.64%             3 /  0 / 1097
+
+The specification puts the bank clock pins on the banks' bottom edges and the slice's clock port on the bottom edge between the banks and the result pins, and the floorplans had drifted from both. Run 2 had both moved back. The clock tree script now moves the ring, its clock buffers and the bank muxes to the band below the banks, each mux under its bank's pin, and feeds them from one BUFx16f in the band. It also removes the repair buffers that placement had put on those nets as if they were data.
+
+In run 2 the top's registers spread from 432 to 1,128 ps at SS, because the tree's root sat by the port at the bottom edge while the top's registers spread up the L to the top of the encoder column. Run 3 moves the top's mux to the centre of its 879 sinks (471, 448 um) and carries the clock to it with two BUFx16f. The spread fell to 564 to 1,000 ps before balancing.
+
+::
+
+    [INFO FLW-0057] top clock root at (470.9, 448.4) um, the centre of 879 sinks
+    [INFO FLW-0069] bank registers at 952.0 ps at SS (insertion 602.1), top at 1000.0 after 0 root buffers
+    [INFO FLW-0061] balanced: 129 groups from 985.9 to 1088.7 ps at SS, 679 delay buffers
+
+Run 3 then stopped at the timing gate before detailed routing, with -113.2 ps at SS on ``u_bank1/win_kind[0]`` to ``u_merge.write_q[1]``. Placement's timing repair had cloned the top's clock mux, and six registers on the copy were clocked 382 ps after the edge, outside the tree and 600 ps before the rest. The clock tree script now merges such a copy back before it builds the tree, and marks the muxes and clock buffers as not to be touched. The same clone broke the test-mode constraints, which name the mux.
+
+====================================== ========== ========== ==========
+Figure                                 run 1      run 2      run 3
+====================================== ========== ========== ==========
+bank pin arrival SS (latest)           471 ps     358 ps     412 ps
+top registers before balance SS        225-927    432-1128   564-1000
+delay buffers                          705        1,144      679
+hold buffers, share of cell area       8.94%      n/a        8.85%
+worst slack after the tree SS          -8.7 ps    n/a        -66.1 ps
+global route                           overflow   not run    gate, -113.2 ps
+====================================== ========== ========== ==========
+
+The insertion of about 1 ns at SS on both sides of the bank boundary leaves about 90 ps of on-chip variation on every path between the top and a bank, and the 679 delay buffers and 8.9% of hold buffers come from it. Both are open. Not run: detailed routing, fill, GDS and every sign-off check of the slice.
