@@ -290,7 +290,7 @@ middle              x from 322 um to the two columns              rest of the to
 under the notch     x above 2S/3, y below S/2                     decap only
 =================== ============================================= ==============================================================
 
-Each bank is a rectangle of about 70.3 x 712 um at 54% utilization. Its fifteen macros abut in one column on its right side, stage 0 at the top, with their pins facing the cell strip on its left. The encoder and action macros are in columns in R0 with their pins facing the logic on their left, and the four macros of each encoder are adjacent. Channels between banks are 11 um, against 12 um at most. Utilization means standard cells, taps and macros over the core area of a level, and the project's own script measures it.
+Each bank is a rectangle of about 70.3 x 712 um at 54% utilization. Its fifteen macros stand in one column on its right side, stage 0 at the top, with their pins facing the cell strip on its left. The encoder and action macros are in columns in R0 with their pins facing the logic on their left, and the four macros of each encoder are adjacent. Macros in a column stand 0.096 um (two M4 tracks) apart, because the M4 obstruction of a macro counts as wide metal, which needs 72 nm of spacing, and the first pin of the macro above an abutted one lies 48 nm from it. Channels between banks are 11 um, against 12 um at most. Utilization means standard cells, taps and macros over the core area of a level, and the project's own script measures it.
 
 Over a bank the top routes only vertically, on M7, so every horizontal top wire runs in the top band, the bottom band or the middle region. Bank pins are on M5 on the bank's top and bottom edges.
 
@@ -356,4 +356,4 @@ Hold buffers stay under 10% of cell area, and SLVT cells under 32% of cells. The
 Status
 ------
 
-The RTL freeze has not yet been declared. The outline joins the limits at freeze. The budgets and the results on the encoder write queue are derived by hand and have not yet been checked against a synthesized, placed or simulated design.
+The RTL is frozen at commit 0af9d8b, the last commit that changed ``rtl/`` or ``macros/``. From the freeze on, the coverage check (90% of lines and branches, 100% measured) runs in CI with the bench and mutants. A later RTL change needs a reason from a report, a review or a failing test, and is listed here with it. The budgets above are estimates derived by hand, and runs/ compares them with the flow's timing.

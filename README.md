@@ -8,7 +8,7 @@ The placed slice (761 um square, with the notch at the upper right): the four ba
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`). The bench, mutant and bank placement figures were made again by `make check` on a clean clone of commit e63b11b, and the RTL last changed in commit 0af9d8b. SRAM timing rests on typical-only views, so every slack is an estimate until sign-off.
+Figures name the run that made them (see `runs/index.rst`). The bench, mutant, coverage and bank placement figures were made again by `make check` on a clean clone of commit 433943a. The RTL is frozen at commit 0af9d8b, its last change. SRAM timing rests on typical-only views, so every slack is an estimate until sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -37,7 +37,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model's tests, the unit benches, the encoder proof, the bench and mutants of both levels through `signoff`, the bank's flow through placement with `signoff run --early` and the floorplan checks, and `signoff run --early` on the slice's netlist.
+It runs the model's tests, the unit benches, the encoder proof, the bench, mutants and coverage of both levels through `signoff`, the bank's flow through placement with `signoff run --early` and the floorplan checks, and `signoff run --early` on the slice's netlist.
 
 The flow, one stage at a time, for either level:
 
