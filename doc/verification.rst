@@ -225,6 +225,11 @@ Sign-off times each level alone, and at the top the banks are their Liberty abst
 
 Flat figures can differ from the levels' own for two reasons. A bank's clock pin is driven by the top's clock tree rather than by the driving cell of the bank's constraints. The port budgets count from the mean clock arrival over every register of the slice, the banks' included, while the top's own run counts only its own registers, and the pin that was used is printed in each report. ``--no-spef`` times the netlists without parasitics during development, and its figures are not sign-off figures.
 
+Target checks
+~~~~~~~~~~~~~
+
+The targets that sign-off does not measure are checked by the project's own scripts. ``tests/floorplan/check_floorplan.py`` holds a placed or final database to its level's floorplan. For the bank this means the 54 ± 1% utilization, the stage SRAM column with its keep-out and the gap between macros, and the pin sides. For the slice it means the L outline of die and core, the four banks in R0 in one row with channels of at most 12 um, the top SRAM columns, and the pin sides of the floorplan table in *Specification*, where "near the elbow" is taken as within 50 um. ``tests/targets/run.sh LEVEL [DATABASE [SPEF]]`` runs this check on the final database and two more. ``check_targets.py`` limits SLVT cells to 32% of the standard cells and the buffers that repair_timing names ``hold<N>`` to under 10% of the cell area, and at the slice it allows only vertical M7 wires over a bank. ``clock_tree.tcl`` times the database at SS and FF with the functional constraints and propagated clocks, and reports insertion delay and skew over the registers on ``clk``, for which the specification gives no limit. For every register that drives an SRAM input it measures the clock latency x from the last point shared with the SRAM to the SRAM's clock pin, which must be at most 50 ps at FF. ``tests/ir_total/check_ir.py`` adds the worst static drop of the slice's sign-off run to that of the bank's, on the same workload, and holds 1.25 times the sum to 3%. Each script prints one PASS or FAIL line for each target and exits with 1 when a target is missed or cannot be judged.
+
 Limits of the netlist benches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

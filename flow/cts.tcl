@@ -218,43 +218,17 @@ if {$level eq "acl_bank"} {
     }
   }
 
-  # top clock root
-  # the port is on the bottom edge while the top's registers spread over the whole L, so the top's
-  # mux moves to the centre of its sinks, which shortens the tree's longest branch, and two strong
-  # buffers carry the clock from the port to it
+  # the top's own tree starts from its mux as placed, by the clock port, since a root moved to
+  # the centre of the sinks added 460 ps of feed at SS over the 600 um from the port
   set top_clock_net [[$top_mux findITerm Y] getNet]
   unbuffer $top_clock_net
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$top_clock_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-  }
-  set root_x [expr {int($sum_x / $count)}]
-  set root_y [expr {int($sum_y / $count)}]
-  $top_mux setLocation $root_x $root_y
-  set port_box [[$block findBTerm clk] getBBox]
-  foreach fraction {0.33 0.67} {
-    insert_buffer -buffer_cell BUFx16f$primary_suffix -load_pins [list [sta_pin [$top_mux findITerm A1]]] \
-      -location [list [expr {([$port_box xMin] + $fraction * ($root_x - [$port_box xMin])) / $dbu}] \
-                      [expr {([$port_box yMin] + $fraction * ($root_y - [$port_box yMin])) / $dbu}]] \
-      -buffer_name clock_root_feed_ -net_name clock_root_feed_net_
-  }
-  utl::info FLW 57 [format "top clock root at (%.1f, %.1f) um, the centre of %d sinks" \
-    [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] $count]
 
   # core clock feed
   # the clock port lies right of the banks, so a strong buffer in the band drives the ring and the
   # bank muxes, and the port's own net keeps to the top's mux and that buffer
   set feed_loads {}
   foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $top_mux
-        && ![string match clock_root_feed_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $top_mux} {
       lappend feed_loads [sta_pin $iterm]
     }
   }
@@ -582,8 +556,15 @@ foreach sram_pin $sram_pins {
       break
     }
   }
+  # where no net gives the offset, the one that gives the most serves, and hold repair covers the
+  # rest
+  if {$chosen eq "" && [llength $candidates] > 0} {
+    set chosen [lindex [lsort -real -decreasing -index 2 $candidates] 0]
+    utl::warn FLW 64 [format "no clock net gives %s an offset of %.0f ps, the best gives %.1f ps" \
+      [$sram getName] $minimum_offset [lindex $chosen 2]]
+  }
   if {$chosen eq ""} {
-    utl::error FLW 64 "no clock net gives [$sram getName] an offset of $minimum_offset ps"
+    utl::error FLW 55 "no clock net lies above the registers of [$sram getName]"
   }
 
   # a net named like its driver would clash with it in the written netlist

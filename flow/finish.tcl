@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
 load_stage 5_repair
 
+# the stage report counts cells before fill, since filler would swamp its counts and areas
+report_stage 6_final
+
 # fill
 # every row is filled for the deck, with plain filler of each threshold voltage's implant, since
 # decap would put M1 over the routed wires
@@ -20,10 +23,11 @@ check_supplies
 
 # final database and views
 # written from the routed database as read, since extraction would drop the router's patches
-report_stage 6_final
 save_stage 6_final
 write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+
+# netlist without the cells that have no logic, whose models the simulators lack
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/6_final.v
 
 # gds
 # KLayout streams the DEF with the platform's layer map and merges the kit's cell layouts, so the

@@ -97,9 +97,16 @@ module encoder_engine (
       queue_head <= queue_head + 2'd1;
   end
 
+  // the checks start at the first reset, since the flops hold arbitrary values before it
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk)
+    if (reset)
+      checking <= 1'b1;
+
   // queue overflow, and a read or search on a copy that misses an earlier write
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(queue_enter && !writing && queue_tail + 2'd1 == queue_head));
       assert (!(read_request && (pending || search_read)));
       assert (!(start && pending));

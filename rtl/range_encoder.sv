@@ -170,9 +170,16 @@ module range_encoder (
   assign code = result[7:0];
   assign read_data = result;
 
+  // the check starts at the first reset, since the flops hold arbitrary values before it
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk)
+    if (reset)
+      checking <= 1'b1;
+
   // accepted beats two cycles apart
   always @(posedge clk) begin
-    if (!reset)
+    if (checking && !reset)
       assert (!(beat_valid && (stage_search || stage_write || stage_read)));
   end
 

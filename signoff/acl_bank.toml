@@ -5,11 +5,12 @@ design = "designs/acl_bank.json"
 # workload of the power and drop checks: func, or shift with -D workload=shift
 [vars]
 workload = "func"
+build = "build"
 
 [files]
-synth = "build/acl_bank/1_synth.v"
-odb = "build/acl_bank/6_final.odb"
-gds = "build/acl_bank/6_final.gds"
+synth = "$build/acl_bank/1_synth.v"
+odb = "$build/acl_bank/6_final.odb"
+gds = "$build/acl_bank/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,11 +6,12 @@ patience = 4
 # workload of the power and drop checks: func, or shift with -D workload=shift
 [vars]
 workload = "func"
+build = "build"
 
 [files]
-synth = "build/acl_slice/1_synth.v"
-odb = "build/acl_slice/6_final.odb"
-gds = "build/acl_slice/6_final.gds"
+synth = "$build/acl_slice/1_synth.v"
+odb = "$build/acl_slice/6_final.odb"
+gds = "$build/acl_slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,10 +39,10 @@ model = ["macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "acl_bank"
-lef = "build/acl_bank/views/acl_bank.lef"
-gds = "build/acl_bank/6_final.gds"
-lib = { slow = "build/acl_bank/views/acl_bank_slow.lib", typical = "build/acl_bank/views/acl_bank_typical.lib", fast = "build/acl_bank/views/acl_bank_fast.lib" }
-report = "build/signoff/acl_bank-func/report.json"
+lef = "$build/acl_bank/views/acl_bank.lef"
+gds = "$build/acl_bank/6_final.gds"
+lib = { slow = "$build/acl_bank/views/acl_bank_slow.lib", typical = "$build/acl_bank/views/acl_bank_typical.lib", fast = "$build/acl_bank/views/acl_bank_fast.lib" }
+report = "$build/signoff/acl_bank-func/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
