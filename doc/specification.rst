@@ -356,12 +356,12 @@ Hold buffers stay under 10% of cell area, and SLVT cells under 32% of cells. The
 Status
 ------
 
-The RTL is frozen at commit 0af9d8b, the last commit that changed ``rtl/`` or ``macros/``. From the freeze on, the coverage check (90% of lines and branches, 100% measured) runs in CI with the bench and mutants. A later RTL change needs a reason from a report, a review or a failing test, and is listed here with it.
+The RTL is frozen at commit 0af9d8b, the last commit that changed ``rtl/`` or ``macros/`` before the first full pass. From the freeze on, the coverage check (90% of lines and branches, 100% measured) runs in CI with the bench and mutants. A later RTL change needs a reason from a report, a review or a failing test, and is listed here with it. The budgets above are estimates derived by hand, and runs/ compares them with the flow's timing.
 
-======================================= ===========================================================================
-Change after the freeze                 Reason
-======================================= ===========================================================================
-encoder assertions start at the first   the sign-off netlist simulation starts every flop at random values, and the
-reset (``encoder_engine``,              assertions fired at the first edge, before any reset; the synthesized logic
-``range_encoder``)                      is unchanged
-======================================= =========================================================================== The budgets above are estimates derived by hand, and runs/ compares them with the flow's timing.
+.. list-table::
+   :header-rows: 1
+
+   * - Change after the freeze
+     - Reason
+   * - The encoder assertions start at the first reset (``encoder_engine``, ``range_encoder``).
+     - The sign-off netlist simulation starts every flop at random values, and the assertions fired at the first edge, before any reset. The logic is unchanged. The bank's synthesized netlist is identical, and the slice's came out with 7,634 cells against 7,601, since synthesis does not give the same netlist for a different form of the same logic.
