@@ -21,7 +21,7 @@ export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: synth scan floorplan pdn place stitch cts route repair finish views picture clean FORCE
+.PHONY: synth scan floorplan pdn place stitch cts route finish views picture clean FORCE
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/1_scan.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -30,7 +30,6 @@ place: $(BUILD_DIR)/4_place.odb
 stitch: $(BUILD_DIR)/4_stitch.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/5_route.odb
-repair: $(BUILD_DIR)/5_repair.odb
 finish: $(BUILD_DIR)/6_final.odb
 
 # content stamps
@@ -111,16 +110,9 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_cts.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 	$(call run,5_route,$(OPENROAD) flow/route.tcl)
 
-# routing repair at the router's markers, an eco on the routed database
-$(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(BLOCK_TIMING) $(SDC_SOURCES) flow/route_repair.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
-
-$(BUILD_DIR)/5_repair.odb: $(BUILD_DIR)/repair.stamp
-	$(call run,5_repair,$(OPENROAD) flow/route_repair.tcl)
-
 # fill, final database, netlist and gds
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_repair.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_repair.odb $(BLOCK_LEFS) $(BLOCK_LAYOUTS) flow/finish.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(BLOCK_LEFS) $(BLOCK_LAYOUTS) flow/finish.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.stamp
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)

@@ -384,6 +384,10 @@ if {$level ne "acl_bank"} {
 # the groups below the clock gates come out up to 190 ps apart at SS while each is tight, so delay
 # buffers in front of the early gates and early ungated registers bring every group to the latest
 # one, which keeps the short paths of the 256-bit stage vectors out of hold repair
+# a buffer's measured gain is held to a floor, since a group whose tree moved under it can read
+# almost none and then take far too many; the slice's groups, up to 500 ps early, need the higher
+# floor
+set minimum_gain [dict get {acl_bank 5.0 acl_slice 15.0} $level]
 set chains {}
 set sizes {}
 set gains {}
@@ -399,7 +403,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set target [tcl::mathfunc::max {*}[dict values $latency] $balance_floor]
   }
   dict for {name count} $changed {
-    dict set gains $name [expr {max(([dict get $latency $name] - [dict get $previous $name]) / $count, 5.0)}]
+    dict set gains $name [expr {max(([dict get $latency $name] - [dict get $previous $name]) / $count, $minimum_gain)}]
   }
   set values [dict values $latency]
   utl::info FLW 60 [format "balance pass %d: %d groups from %.1f to %.1f ps at SS" \

@@ -96,18 +96,13 @@ write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${l
 
 # register insertion
 # the top balances its own registers to the mean clock arrival at the bank's registers, which the
-# parasitics
-# one extraction with the platform's rules, as the flow's own timing used it
-if {$view eq "spef"} {
-  read_libraries slow
-  read_db $database
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/$level.spef
-  exit
-}
-
 # timing model hides inside its arcs; clock gates and srams are early by design and left out
+# the arrivals are taken with placement parasitics, as the top's clock tree step estimates its
+# own, since that estimate reads clock wires about twice as slow as the extraction and the two
+# sides must be compared alike
+if {$placed} {
+  estimate_parasitics -placement
+}
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
