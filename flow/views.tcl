@@ -12,6 +12,14 @@ if {![file exists $database]} {
 }
 utl::info FLW 72 "writing the $view view from $database"
 
+# cut resistance
+# the platform's figures for each cut, as sign-off's own extraction sets them
+proc set_cut_resistance {} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # abstract
 # Each layer that the bank uses is obstructed over its whole area, so the top crosses it on M7
 # alone.
@@ -26,6 +34,7 @@ if {$view eq "lef"} {
 if {$view eq "spef"} {
   read_libraries slow
   read_db $database
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views_dir/$level.spef
@@ -86,6 +95,7 @@ read_constraints
 # parasitics
 set_parasitics_model
 if {$routed} {
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } elseif {$placed} {
@@ -97,12 +107,8 @@ write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${l
 # register insertion
 # the top balances its own registers to the mean clock arrival at the bank's registers, which the
 # timing model hides inside its arcs; clock gates and srams are early by design and left out
-# the arrivals are taken with placement parasitics, as the top's clock tree step estimates its
-# own, since that estimate reads clock wires about twice as slow as the extraction and the two
-# sides must be compared alike
-if {$placed} {
-  estimate_parasitics -placement
-}
+# the arrivals are the timing model's own, from the same parasitics, so that the top's timing
+# repairs see the bank where its tree step put it
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]

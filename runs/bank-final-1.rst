@@ -31,7 +31,7 @@ The project's own checks on the final database:
 
 The clock tree and hold repair raise utilization from the 54.6% of placement to 55.2%. The branch misses are the registers that drive a macro from outside its own leaf net, the address and enable registers that serve several stages. Both stand in ``signoff/pending``.
 
-The clock figures of the clock tree step (mean 628 ps at SS) are about twice the extracted ones (283 ps with the kit's rules), because the step estimates clock wires on M5. The bank's views therefore give the slice its insertion as estimated, so that the slice's tree step compares like with like.
+The clock figures of the clock tree step (mean 628 ps at SS) are about twice the extracted ones (283 ps with the kit's rules), because the step estimates clock wires on M5. The bank's views give the slice the extracted insertion (286 ps at SS, 145 ps at FF), the same that their timing model carries. Sign-off reads 475 ps of clock latency at SS on the bank, with the port's driving cell in front of the clock pin, which the views leave out.
 
 ========================== =============== ===============
 Figure                     bank-route-2    bank-final-1

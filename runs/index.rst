@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 30 ps setup uncertainty, from the flow's own report at the stage reached. Every SRAM figure rests on the macros' typical-only views and is an estimate. Hold, overflow and DRC are given once the stage that measures them has run.
+One row for each flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 30 ps setup uncertainty, from the flow's own report at the stage reached, or from the sign-off run where one was made. Every SRAM figure rests on the macros' typical-only views and is an estimate. Hold, overflow and DRC are given once the stage that measures them has run.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +50,36 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 23,726
      - 55.20%
      - `bank-route-1.rst`
+   * - bank-route-2
+     - acl_bank
+     - detailed routing, 7 passes
+     - +2.7 (global route)
+     - 0
+     - met after repair
+     - 0
+     - 14 router markers, one at each macro join
+     - 23,884
+     - 55.22%
+     - `bank-route-2.rst`
+   * - slice-cts-1
+     - acl_slice
+     - global routing, three runs, stopped
+     - -113.2 (global route, run 3)
+     - -196.7
+     - not judged
+     - 1,097 (run 1), 0 (run 3)
+     - not run
+     - 13,374 (banks as macros)
+     - 36.1% of the bounding square
+     - `slice-cts-1.rst`
+   * - bank-final-1
+     - acl_bank
+     - GDS and a whole sign-off run
+     - +17.5 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 23,984
+     - 55.24%
+     - `bank-final-1.rst`

@@ -1,7 +1,7 @@
 slice-cts-1: first clock trees of the slice, stopped at global route
 ====================================================================
 
-The slice was taken through stitching, its clock tree and global routing three times with trial bank views, written from the bank's clock-tree database. Each run stopped before detailed routing, and each showed a fault of the clock plan that the next run fixed.
+The slice was taken through stitching, its clock tree and global routing several times, first with trial bank views written from the bank's clock-tree database and then with the final bank's views. Each run stopped before detailed routing, and each showed a fault of the clock plan.
 
 Stitching gave four top chains of 479 flops, shorter than the banks' 727 and 728, all on the top's domain, with the ring left out because it makes the shift clocks.
 
@@ -37,4 +37,10 @@ worst slack after the tree SS          -8.7 ps    n/a        -66.1 ps
 global route                           overflow   not run    gate, -113.2 ps
 ====================================== ========== ========== ==========
 
-The insertion of about 1 ns at SS on both sides of the bank boundary leaves about 90 ps of on-chip variation on every path between the top and a bank, and the 679 delay buffers and 8.9% of hold buffers come from it. Both are open. Not run: detailed routing, fill, GDS and every sign-off check of the slice.
+A centred root cost 460 ps of feed at SS over the 600 um from the port (``u_clock_mux_top.u_select/A1`` at 462 ps), and in a rerun after the slice was placed again the top's groups spread from 832 to 1,478 ps. The root went back beside the port.
+
+With the final bank's views, the bank's insertion was first given to the tree step as estimated with placement parasitics (564 ps at SS), while its timing model carries the extracted latency (286 ps). The repairs then saw the banks launch about 280 ps before the top's capture registers, and hold repair at global route started from -337.7 ps on 480 endpoints (``u_merge.gen_capture[3].captured_data_q[63]``). The insertion file now comes from the timing model's own parasitics.
+
+The delay buffers that balance the top's groups overshoot: in the last run the groups went from 442 to 966 ps before balancing and ended from 695 to 1,153 ps, with 794 delay buffers, and the hold buffers after the tree reached 18.9% of the slice's cell area in the run before. The top's tree needs its groups balanced by the tree builder or a trunk of its own, as the bank's are, before its routing can be judged.
+
+The insertion of about 1 ns at SS on both sides of the bank boundary leaves about 90 ps of on-chip variation on every path between the top and a bank. It is open with the rest. Not run: detailed routing, fill, GDS and every sign-off check of the slice.
