@@ -94,9 +94,21 @@ module encoder_formal #(
                            dut.queue_value[position[step - 1]] : value[step - 1];
     end
 
+    // the engine's own checks run from the first reset edge, so the induction can lean on them
+    always_ff @(posedge clk) begin
+      if (!first)
+        assert (dut.engine[e].u_engine.checking);
+    end
+
     assign final_value[e] = value[3];
     assign backlog[e] = dut.queue_tail - head;
     assign overflow[e] = dut.queue_enter & ~dut.engine[e].u_engine.writing & (backlog[e] == 2'd3);
+  end
+
+  // the encoder's own check runs from the first reset edge
+  always_ff @(posedge clk) begin
+    if (!first)
+      assert (dut.checking);
   end
 
   // start from copies that agree once their queued writes are applied, before any reset
