@@ -8,7 +8,7 @@ The routed bank (70 x 713 um): the cell strip on the left and the fifteen stage 
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`). The bench, mutant and coverage figures were made again by `make check` on a clean clone of commit 433943a, and the bank's sign-off figures by `signoff run signoff/acl_bank.toml` on the database of commit cfa32a1 (run bank-final-1). SRAM timing and power rest on typical-only views and are estimates.
+Figures name the run that made them (see `runs/index.rst`). The bench, mutant and coverage figures were made again by `make check` on a clean clone of commit 0d60c4a (7 of 7 checks passed, about 10 minutes), and the bank's sign-off figures by `signoff run signoff/acl_bank.toml` on the database of commit cfa32a1 (run bank-final-1). SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
