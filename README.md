@@ -37,7 +37,7 @@ Closed: the specification and interface, the reference model, the full RTL (froz
 Open:
 - The bank misses slew on one stage's pass net, utilization (55.24% against 54 +- 1) and the SRAM clock branch limit on 66 register-to-SRAM pairs. All three stand in `signoff/pending`. An ECO on the routed database was tried and taken out of the flow, because the restored routing guides left open nets (bank-final-1).
 - The slice has been stitched and placed, but its clock tree is not yet balanced. The top's registers spread over about 500 ps at SS before balancing, delay and hold buffers run far past the plan, and its routing has not reached detailed routing with timing near met (slice-cts-1). Its GDS, its sign-off run, the flat timing, its scan and four-state runs and the combined drop check are therefore not run.
-- The bank's databases were made by the scripts of commit cfa32a1, except the clock tree step, whose script has changed since only in the slice's branch and the balance floor of the slice. `make` will therefore rebuild the bank from its clock tree on.
+- The bank's databases come from the scripts of commit cfa32a1 and its views from those of commit 44503e3. The clock tree script changed after the bank's tree was built, in the slice's branch and the slice's balance floor only, and the bank's clock-tree stamp was renewed by hand, so a fresh `make` rebuilds the bank from its clock tree on.
 - Nothing is signed off.
 
 ## Use
