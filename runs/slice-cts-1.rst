@@ -43,4 +43,13 @@ With the final bank's views, the bank's insertion was first given to the tree st
 
 The delay buffers that balance the top's groups overshoot: in the last run the groups went from 442 to 966 ps before balancing and ended from 695 to 1,153 ps, with 794 delay buffers, and the hold buffers after the tree reached 18.9% of the slice's cell area in the run before. The top's tree needs its groups balanced by the tree builder or a trunk of its own, as the bank's are, before its routing can be judged.
 
+The last run, with the bank's extracted insertion, left the tree at -47.9 ps at SS and hold buffers at 15.0% of the cell area. At global route, setup repair ended at -129.9 ps (``u_reset_sync.synchronizer_q[1]`` to ``top_reset_n_q``) and hold repair started from -294.7 ps at FF on scan paths (``u_enc_sport.queue_tail[1]``). Its legalization moved 16,058 cells, and the incremental global route that followed had not finished after 30 minutes on one thread, so the run was stopped.
+
+::
+
+    final |       7 |     238 |       24 |      1 |    44 |    +0.0% | -129.898 |   -10289.2 |     -156.4 |      7 | top_reset_n_q$_DFF_P_/D
+    [INFO RSZ-0046] Found 316 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -294.738 | -16699.150 | u_enc_sport.queue_tail[1]$_SDFFE_PP0P_/SI
+    Total cells:                   16058
+
 The insertion of about 1 ns at SS on both sides of the bank boundary leaves about 90 ps of on-chip variation on every path between the top and a bank. It is open with the rest. Not run: detailed routing, fill, GDS and every sign-off check of the slice.
