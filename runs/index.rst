@@ -63,11 +63,11 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - `bank-route-2.rst`
    * - slice-cts-1
      - acl_slice
-     - global routing, three runs, stopped
-     - -113.2 (global route, run 3)
-     - -196.7
-     - not judged
-     - 1,097 (run 1), 0 (run 3)
+     - global routing, several runs, all stopped
+     - -129.9 (global route, last run)
+     - -10,289
+     - -294.7 at FF before repair (last run)
+     - 1,097 (run 1), 0 later
      - not run
      - 13,374 (banks as macros)
      - 36.1% of the bounding square
