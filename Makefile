@@ -24,7 +24,7 @@ export LEVEL THREADS BUILD_DIR RTL_FILES CLOCK_PERIOD SDC_FILE BLOCKS
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: synth scan floorplan pdn place stitch cts route finish views picture clean FORCE
+.PHONY: synth scan floorplan pdn place stitch cts route eco finish views picture clean FORCE
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/1_scan.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -33,6 +33,7 @@ place: $(BUILD_DIR)/4_place.odb
 stitch: $(BUILD_DIR)/4_stitch.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 
 # content stamps
@@ -113,9 +114,17 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_cts.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 	$(call run,5_route,$(OPENROAD) flow/route.tcl)
 
+# ECO on the routed database: extraction in a session of its own, then threshold-voltage swaps
+# for the misses that extraction shows
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(BLOCK_TIMING) $(SDC_SOURCES) flow/eco.tcl flow/views.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.stamp
+	$(call run,5_eco,$(OPENROAD) flow/eco.tcl)
+
 # fill, final database, netlist and gds
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(BLOCK_LEFS) $(BLOCK_LAYOUTS) flow/finish.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_eco.odb $(BLOCK_LEFS) $(BLOCK_LAYOUTS) flow/finish.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.stamp
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)

@@ -119,9 +119,23 @@ proc read_constraints {} {
   }
 }
 
+# clock wire estimate by level
+# Placement estimates of the clock come from set_wire_rc -clock. Extraction of routed slice-final-2
+# gave its long clock nets, sparse on M4 and M5, 0.08 to 0.10 fF/um, about half of M5's 0.1716
+# (19 to 22 ohm/um, as M5), and with M5's figures the top's register arrivals read 891.7 ps at
+# placement against 730.8 extracted at SS, where the tree step balances them to the banks. With
+# 0.085 fF/um and 0.020 ohm/um the placement estimate of the same tree came within 2 percent of the
+# extraction. The bank keeps M5's figures, with which its tree was built and signed off; its
+# estimates read its clock 1.2 times slow (611.8 against 510.3 ps), the same for all its registers,
+# and the top takes the bank's extracted insertion from its views.
+set clock_wire_rc [dict get {
+  acl_bank {-layer M5}
+  acl_slice {-resistance 0.0200 -capacitance 0.085}
+} $level]
+
 proc set_parasitics_model {} {
   source $::platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock {*}$::clock_wire_rc
   set_routing_layers -signal M2-$::top_routing_layer -clock M4-$::top_routing_layer
 }
 

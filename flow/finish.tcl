@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
-load_stage 5_route
+load_stage 5_eco
 
 # the stage report counts cells before fill, since filler would swamp its counts and areas
 report_stage 6_final

@@ -4,8 +4,9 @@
 
 # bank insertion
 # the mean clock arrival at a bank's registers from its clock pin, as the bank's views give it: the
-# extracted one, and the one from placement estimates, which the tree step here compares with its
-# own estimates, since those read clock wires about twice as slow as extraction on both levels
+# extracted one (mean), and the one from the bank's placement estimates (estimate); the slice's
+# clock wire estimate is set from extraction (common.tcl), so the tree step here adds its own
+# estimates to the extracted insertion
 proc bank_insertion {corner kind} {
   set name [file dirname $::build_dir]/acl_bank/views/acl_bank_$corner.insertion
   set file [open $name]
@@ -223,7 +224,66 @@ proc slice_tree {} {
       $iterm connect $net
     }
 
+    slice_leaf_buffers
   }
+}
+
+# leaf buffers at their registers
+# the tree step puts a leaf buffer where its branch of the tree ends, and where a gated group's
+# registers lie on both sides of a bank, a branch can end on the far side: in slice-final-2 the
+# leaf buffer of seven merge capture registers stood 76 um from them, across the bottom of
+# u_bank3, and their clock pins came out at 186 ps of slew at TT against 60 ps; a leaf buffer
+# whose registers all lie more than 20 um from it moves to the middle of their box, which puts the
+# long wire on the buffer's input, driven by the larger buffer one level up, and the legaliser
+# later finds it a free site there
+proc slice_leaf_buffers {} {
+  upvar #0 block block dbu dbu
+  set limit [expr {20 * $dbu}]
+  set moved 0
+  set worst 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set leaf 1
+    foreach iterm $sinks {
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set xs [lmap iterm $sinks {[$iterm getInst] getLocation}]
+    set x_values [lmap point $xs {lindex $point 0}]
+    set y_values [lmap point $xs {lindex $point 1}]
+    lassign [$inst getLocation] x y
+    set x_low [tcl::mathfunc::min {*}$x_values]
+    set x_high [tcl::mathfunc::max {*}$x_values]
+    set y_low [tcl::mathfunc::min {*}$y_values]
+    set y_high [tcl::mathfunc::max {*}$y_values]
+    set distance [expr {max($x_low - $x, $x - $x_high, 0) + max($y_low - $y, $y - $y_high, 0)}]
+    if {$distance > $limit} {
+      $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+      incr moved
+      set worst [expr {max($worst, $distance)}]
+    }
+  }
+  utl::info FLW 81 [format "%d leaf clock buffers moved to their registers, the farthest %.1f um away" \
+    $moved [expr {double($worst) / $dbu}]]
 }
 
 proc slice_root {} {
@@ -231,13 +291,13 @@ proc slice_root {} {
     # bank clocks and the top's root delay
     # a bank's registers sit a whole tree below its clock pin, so the pins go back on their muxes
     # and the top's tree gets a chain of buffers ahead of its mux and the mux's clones that brings
-    # its registers to the latest bank pin's arrival plus the bank's own insertion, both from
-    # placement estimates
+    # its registers to the latest bank pin's arrival (placement estimate) plus the bank's own
+    # extracted insertion
     foreach entry $bank_pins {
       lassign $entry pin net
       $pin connect $net
     }
-    set bank_insertion [bank_insertion slow estimate]
+    set bank_insertion [bank_insertion slow mean]
     set top_muxes {}
     foreach inst [$block getInsts] {
       if {[regexp {^(clone_\d+_)?u_clock_mux_top\.u_select$} [$inst getName]]} {
@@ -266,7 +326,7 @@ proc slice_root {} {
       }
     }
     set balance_floor $bank_target
-    utl::info FLW 69 [format "bank registers at %.1f ps at SS (estimated insertion %.1f), top at %.1f after %d root buffers on %d muxes" \
+    utl::info FLW 69 [format "bank registers at %.1f ps at SS (extracted insertion %.1f), top at %.1f after %d root buffers on %d muxes" \
       $bank_target $bank_insertion $top_latest $root_count [llength $top_muxes]]
   }
 }
@@ -422,9 +482,9 @@ proc slice_figures {} {
       }
     }
 
-    # bank registers against the top's, from each bank pin and the bank's own estimated insertion
+    # bank registers against the top's, from each bank pin and the bank's own extracted insertion
     foreach corner {slow fast} side {max min} {
-      set insertion [bank_insertion $corner estimate]
+      set insertion [bank_insertion $corner mean]
       foreach entry $bank_pins {
         set pin [sta_pin [lindex $entry 0]]
         set arrival [get_property $pin arrival_${side}_rise]

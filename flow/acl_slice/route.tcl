@@ -2,12 +2,13 @@
 
 # scan inputs into the banks
 # the scan_in ports of the banks' chains reach a bank pin without a register, timed from the top's
-# mean clock arrival; after extraction the top's registers ran about 25 ps ahead of the banks' at
-# FF, which the estimates at global route do not show, and 39 of these paths missed hold by up to
-# 22.6 ps in sign-off (slice-final-1) while they passed here; each such pin therefore takes delay
-# buffers beside it until its hold slack here is at least 35 ps, the 22.6 ps and the route's own
-# 5 ps margin with 7 ps in hand
-set scan_hold_floor 35.0
+# mean clock arrival; the estimates here read the top's clock late against the banks' extracted
+# insertion, so these hold paths read better here than after extraction: in slice-final-2 every
+# such pin was buffered to at least 35 ps here and 49 of them still missed by up to 22.9 ps in
+# sign-off, 58 ps apart; each pin therefore takes delay buffers beside it until its hold slack here
+# is at least 70 ps, those 58 ps with 12 in hand (the threshold-voltage ECO on the routed database
+# takes what is left)
+set scan_hold_floor 70.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_pins {}
@@ -64,7 +65,22 @@ if {$scan_buffers > 0} {
 }
 
 # gate before detailed routing
-# the top-to-bank paths (broadcast repeaters to the banks' slot inputs) read -18.2 ps here and
-# +72.8 ps in sign-off's extraction (slice-final-1), since the estimates here put the top's clock
-# late on the banks' extracted insertion, so the slice starts detailed routing down to -40 ps
-set setup_gate -40.0
+# the same estimates read the paths from the top's registers into the banks late as well: in
+# slice-final-1 they read -18.2 ps here and +72.8 ps in sign-off's extraction, 91 ps apart; so the
+# top's own endpoints keep the route stage's gate of -20 ps, and an endpoint on a bank pin may read
+# down to -100 ps here (the ECO stage mends what extraction leaves)
+set internal_worst 0.0
+set bank_worst 0.0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+  set slack [get_property $path slack]
+  set endpoint [get_property $path endpoint]
+  if {![sta::Pin_is_top_level_port $endpoint]
+      && [get_property [get_cells -of_objects $endpoint] ref_name] eq "acl_bank"} {
+    set bank_worst [expr {min($bank_worst, $slack)}]
+  } else {
+    set internal_worst [expr {min($internal_worst, $slack)}]
+  }
+}
+utl::info FLW 93 [format "setup at global route: %.1f ps at the top's own endpoints, %.1f ps at bank pins" \
+  $internal_worst $bank_worst]
+set setup_gate [expr {$internal_worst < -20.0 ? -20.0 : -100.0}]
