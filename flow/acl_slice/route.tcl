@@ -1,5 +1,62 @@
 # The slice's own repair at global route, sourced by route.tcl after its timing repairs.
 
+# long bank outputs
+# a bank's output pin drives the top's net through the bank's own port buffer, and two such nets
+# of 165 um from bank 0's bottom edge to the merge came out at 0.341 ns of slew in sign-off's
+# extraction (slice-final-2) against 0.32, which repair here with its 20% margin did not see; each bank output
+# whose net spans more than 100 um therefore gets a buffer just outside the bank beside its pin
+proc sta_pin {iterm} {
+  sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "acl_bank"} {
+    continue
+  }
+  set bank_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set xs [list [$box xMin] [$box xMax]]
+    set ys [list [$box yMin] [$box yMax]]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads $other
+        set other_box [$other getBBox]
+        lappend xs [$other_box xMin] [$other_box xMax]
+        lappend ys [$other_box yMin] [$other_box yMax]
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0 || $span <= 100.0} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box yMin] <= [$bank_box yMin]} {
+      set y [expr {double([$bank_box yMin]) / $dbu - 3.0}]
+    } elseif {[$box yMax] >= [$bank_box yMax]} {
+      set y [expr {double([$bank_box yMax]) / $dbu + 3.0}]
+    } elseif {[$box xMin] <= [$bank_box xMin]} {
+      set x [expr {double([$bank_box xMin]) / $dbu - 3.0}]
+    } else {
+      set x [expr {double([$bank_box xMax]) / $dbu + 3.0}]
+    }
+    insert_buffer -buffer_cell BUFx4$primary_suffix -load_pins [lmap load $loads {sta_pin $load}] \
+      -location [list $x $y] -buffer_name bank_output_ -net_name bank_output_net_
+    incr output_buffers
+  }
+}
+utl::info FLW 94 "$output_buffers bank outputs over 100 um buffered at their pins"
+
 # scan inputs into the banks
 # the scan_in ports of the banks' chains reach a bank pin without a register, timed from the top's
 # mean clock arrival; the estimates here read the top's clock late against the banks' extracted
@@ -9,8 +66,6 @@
 # is at least 70 ps, those 58 ps with 12 in hand (the threshold-voltage ECO on the routed database
 # takes what is left)
 set scan_hold_floor 70.0
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set scan_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acl_bank"} {
@@ -57,7 +112,7 @@ foreach iterm $scan_pins {
 utl::info FLW 92 [format "bank scan inputs: hold from %.1f ps, %d delay buffers for %.0f ps" \
   $worst_before $scan_buffers $scan_hold_floor]
 
-if {$scan_buffers > 0} {
+if {$scan_buffers + $output_buffers > 0} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
