@@ -127,6 +127,17 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 24,454
      - 55.39%
      - `bank-final-3.rst`
+   * - bank-final-4
+     - acl_bank
+     - GDS, ECO stage, SIGNOFF PASS
+     - +19.2 (sign-off)
+     - 0
+     - +0.4 at FF (sign-off)
+     - 0
+     - 0 router markers, DRC clean
+     - 24,454
+     - 55.39%
+     - `bank-final-4.rst`
    * - slice-final-2
      - acl_slice
      - GDS and a whole sign-off run

@@ -10,7 +10,7 @@ acl_bank-func,core_area_um2,49077.6
 acl_bank-func,die_area_um2,49922.4
 acl_bank-func,excepted_endpoints,0
 acl_bank-func,exceptions,2
-acl_bank-func,hold_slack_ns,-0.001473
+acl_bank-func,hold_slack_ns,0.000436
 acl_bank-func,period_ns,0.941
 acl_bank-func,power_mw,70.2718
 acl_bank-func,setup_slack_ns,0.019192
