@@ -14,7 +14,17 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
   write_db $build_dir/5_groute_failed.odb
   utl::error FLW 70 "global routing overflows, see $congestion_report: $message"
 }
-estimate_parasitics -global_routing
+
+# timing estimate at global route
+# Global-route estimates give every net its layers' full capacitance, and the slice's sparse
+# clock nets extract at about half of it, which its tree step already allows for (common.tcl). On
+# global-route estimates its long clock branches then read late against the buffered ones, and
+# hold repair found 285 endpoints missing by up to 107 ps, worst a top scan path
+# (u_broadcast.repeater_valid_q[0]/SI) that reads +23.3 ps at FF on the tree's own estimates. The
+# slice therefore keeps placement estimates through this stage, and the bank takes the global
+# routes.
+set route_estimate [dict get {acl_bank -global_routing acl_slice -placement} $level]
+estimate_parasitics $route_estimate
 
 # repair at global route
 # slews and fanout first in both settings of test_mode, then setup, then hold in both
@@ -63,7 +73,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
+estimate_parasitics $route_estimate
 
 # a level's own repairs at global route, where it has any, which may also set its own gate below
 set setup_gate -20.0
@@ -83,7 +93,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
-  estimate_parasitics -global_routing
+  estimate_parasitics $route_estimate
 }
 
 # judgement before detailed routing

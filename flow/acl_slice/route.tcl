@@ -59,13 +59,11 @@ utl::info FLW 94 "$output_buffers bank outputs over 100 um buffered at their pin
 
 # scan inputs into the banks
 # the scan_in ports of the banks' chains reach a bank pin without a register, timed from the top's
-# mean clock arrival; the estimates here read the top's clock late against the banks' extracted
-# insertion, so these hold paths read better here than after extraction: in slice-final-2 every
-# such pin was buffered to at least 35 ps here and 49 of them still missed by up to 22.9 ps in
-# sign-off, 58 ps apart; each pin therefore takes delay buffers beside it until its hold slack here
-# is at least 70 ps, those 58 ps with 12 in hand (the threshold-voltage ECO on the routed database
-# takes what is left)
-set scan_hold_floor 70.0
+# mean clock arrival; in slice-final-2, built on global-route estimates, every such pin was
+# buffered to at least 35 ps of hold here and 49 of them still missed by up to 22.9 ps in
+# sign-off; on the placement estimates that this stage now keeps, each pin takes delay buffers
+# beside it until its hold slack is at least 40 ps (the ECO stage takes what extraction leaves)
+set scan_hold_floor 40.0
 set scan_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acl_bank"} {
@@ -102,7 +100,7 @@ foreach iterm $scan_pins {
       -buffer_name hold_scan_ -net_name hold_scan_net_
     incr count
     incr scan_buffers
-    estimate_parasitics -global_routing
+    estimate_parasitics $route_estimate
     set slack [pin_hold_slack $iterm]
     if {$count > 12} {
       utl::error FLW 91 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays at $slack ps of hold after $count buffers"
@@ -116,14 +114,13 @@ if {$scan_buffers + $output_buffers > 0} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
-  estimate_parasitics -global_routing
+  estimate_parasitics $route_estimate
 }
 
 # gate before detailed routing
-# the same estimates read the paths from the top's registers into the banks late as well: in
-# slice-final-1 they read -18.2 ps here and +72.8 ps in sign-off's extraction, 91 ps apart; so the
-# top's own endpoints keep the route stage's gate of -20 ps, and an endpoint on a bank pin may read
-# down to -100 ps here (the ECO stage mends what extraction leaves)
+# the top's own endpoints keep the route stage's gate of -20 ps, and an endpoint on a bank pin,
+# which meets the bank's extracted model, may read down to -40 ps, the slice's earlier gate (the
+# top-to-bank paths read -18.2 ps at global route and +72.8 ps in sign-off in slice-final-1)
 set internal_worst 0.0
 set bank_worst 0.0
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -138,4 +135,4 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 }
 utl::info FLW 93 [format "setup at global route: %.1f ps at the top's own endpoints, %.1f ps at bank pins" \
   $internal_worst $bank_worst]
-set setup_gate [expr {$internal_worst < -20.0 ? -20.0 : -100.0}]
+set setup_gate [expr {$internal_worst < -20.0 ? -20.0 : -40.0}]
