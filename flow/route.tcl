@@ -26,6 +26,22 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 set route_estimate [dict get {acl_bank -global_routing acl_slice -placement} $level]
 estimate_parasitics $route_estimate
 
+# legalization after repair
+# on placement estimates the repairs leave the global router's nets behind the netlist, and its
+# incremental mode then crashed in legalization (signal 11 in GlobalRouter::addDirtyNet), so
+# there the design is routed globally again in full
+proc legalize_and_reroute {} {
+  if {$::route_estimate eq "-global_routing"} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::congestion_report
+  } else {
+    detailed_placement
+    global_route -congestion_iterations 50 -congestion_report_file $::congestion_report
+  }
+  estimate_parasitics $::route_estimate
+}
+
 # repair at global route
 # slews and fanout first in both settings of test_mode, then setup, then hold in both
 # a bank's stage pass nets (163 loads on one buffer) read 0.14 ns of slew here and came out at
@@ -70,10 +86,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
   repair_timing -setup -setup_margin 10 -repair_tns 100
 }
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics $route_estimate
+legalize_and_reroute
 
 # a level's own repairs at global route, where it has any, which may also set its own gate below
 set setup_gate -20.0
@@ -90,10 +103,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {
   set_case_analysis 1 $test_mode
   repair_timing -hold -hold_margin 5
   read_constraints
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
-  estimate_parasitics $route_estimate
+  legalize_and_reroute
 }
 
 # judgement before detailed routing

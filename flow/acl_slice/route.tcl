@@ -111,10 +111,7 @@ utl::info FLW 92 [format "bank scan inputs: hold from %.1f ps, %d delay buffers 
   $worst_before $scan_buffers $scan_hold_floor]
 
 if {$scan_buffers + $output_buffers > 0} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
-  estimate_parasitics $route_estimate
+  legalize_and_reroute
 }
 
 # gate before detailed routing
