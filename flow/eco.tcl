@@ -102,8 +102,11 @@ proc swap_round {kind margin} {
   set other_side [expr {$kind eq "hold" ? "slack_max" : "slack_min"}]
   set paths [find_timing_paths -path_delay [expr {$kind eq "setup" ? "max" : "min"}] \
     -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
-  set changed 0
+
+  # candidates of every path first, since a swap leaves the paths found above invalid
+  set candidates {}
   foreach path $paths {
+    set cells {}
     foreach point [lreverse [get_property $path points]] {
       set pin [get_property $point pin]
       if {[sta::Pin_is_top_level_port $pin]} {
@@ -116,9 +119,17 @@ proc swap_round {kind margin} {
       if {[path_start $cell]} {
         break
       }
-      if {![swappable $cell]} {
-        continue
+      if {[swappable $cell]} {
+        lappend cells [list $cell $pin]
       }
+    }
+    lappend candidates $cells
+  }
+
+  set changed 0
+  foreach cells $candidates {
+    foreach entry $cells {
+      lassign $entry cell pin
       set master [get_property $cell ref_name]
       set target [flavor_step $master $step]
       if {$target eq ""} {
