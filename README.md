@@ -8,52 +8,50 @@ The routed bank (70 x 713 um): the cell strip on the left and the fifteen stage 
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`). `make check` passed 7 of 7 on a clean clone of commit a0cbec6 (about 7 minutes), which made the bench, mutant and coverage figures again; later commits change documents only. The bank's sign-off figures come from `signoff run signoff/acl_bank.toml -j 4 --record` on the database built with the scripts of commit 7648d62 (run bank-final-3), and the slice's from `signoff run signoff/acl_slice.toml -j 8 --record` on the database built with the scripts of commit 91e39c5 against the bank's views (run slice-final-2); `runs/signoff.csv` holds the recorded figures of both. SRAM timing and power rest on typical-only views and are estimates.
+Figures name the run that made them (see `runs/index.rst`). `make check` passed 7 of 7 on a clean clone of commit a0cbec6 (about 7 minutes), which made the bench, mutant and coverage figures again; its result on this session's last commit is given under Status. The bank's sign-off figures come from `signoff run signoff/acl_bank.toml -j 4 --record` on the database built with the scripts of commit e9e4789 (run bank-final-4), which gave SIGNOFF PASS. The slice's come from the database built with the scripts of commit 1218e74 against the bank's views (run slice-final-3): `signoff run signoff/acl_slice.toml -j 8 --record` with every check but routing and DRC (a PARTIAL run), and routing and DRC in a run of their own. Figures marked slice-final-2 come from the earlier slice database (scripts of 91e39c5). `runs/signoff.csv` holds the recorded figures of both levels. SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 531 Mpps | 531.35 Mpps | bench workload run |
 | Key-to-result latency | at most 36 cycles | 33 cycles | bench, all twelve runs |
-| Bank setup, every mode, SS | not negative | +19.2 ps | bank-final-3, sign-off |
-| Bank hold, every mode, FF | not negative | -1.5 ps on one port path, ``scan_in[6]`` (missed) | bank-final-3, sign-off |
-| Bank slew, capacitance | 0.32 ns | met | bank-final-3, sign-off |
-| Bank DRC, LVS, equivalence, routing | clean | clean | bank-final-3, sign-off |
-| Bank static drop, functional / shift workload | 0.6% | 0.243% / 0.101% | bank-final-3, sign-off |
-| Bank utilization | 54% | 55.39% (missed, 54 +- 1) | bank-final-3, own check |
-| Hold buffers | under 10% of cell area | 3.86% (bank), 5.58% (slice) | bank-final-3, slice-final-2, own check |
-| SLVT share | at most 32% of cells | 0.78% (bank), 3.84% (slice) | bank-final-3, slice-final-2, own check |
-| SRAM clock branch x at FF | at most 50 ps | 160.4 ps on 112 of 3,960 pairs (bank), 197.9 ps on all 1,640 (slice) (missed) | bank-final-3, slice-final-2, own check |
-| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | bank-final-3, slice-final-2, own check |
-| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | bank-final-3, slice-final-2, own check |
-| Bank cells | about 21,000 | 17,088 synthesized, 24,454 final | bank-final-3 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bank-final-4, sign-off |
+| Bank setup, every mode, SS | not negative | +19.2 ps | bank-final-4, sign-off |
+| Bank hold, every mode, FF | not negative | +0.4 ps | bank-final-4, sign-off |
+| Bank slew, capacitance | 0.32 ns | met | bank-final-4, sign-off |
+| Bank DRC, LVS, equivalence, routing | clean | clean | bank-final-4, sign-off |
+| Bank static drop, functional / shift workload | 0.6% | 0.243% / 0.101% | bank-final-4, sign-off |
+| Bank utilization | 54% | 55.39% (missed, 54 +- 1) | bank-final-4, own check |
+| Hold buffers | under 10% of cell area | 3.86% (bank), 4.87% (slice) | bank-final-4, slice-final-3, own check |
+| SLVT share | at most 32% of cells | 0.78% (bank), 4.28% (slice) | bank-final-4, slice-final-3, own check |
+| SRAM clock branch x at FF | at most 50 ps | 160.4 ps on 112 of 3,960 pairs (bank), 135.7 ps on all 1,640 (slice) (missed) | bank-final-4, slice-final-3, own check |
+| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | bank-final-4, slice-final-3, own check |
+| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | bank-final-4, slice-final-3, own check |
+| Bank cells | about 21,000 | 17,088 synthesized, 24,454 final | bank-final-4 |
 | Mutants, all modules / control | 85% of 30 / 70% of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice setup, func, SS | not negative | -15.7 ps on 4 endpoints (encoder SRAM addresses) (missed) | slice-final-2, sign-off |
-| Slice hold, func, FF | not negative | -22.9 ps on 49 endpoints, worst on ``scan_in`` into the banks (missed) | slice-final-2, sign-off |
-| Slice setup, shift and capture, SS | not negative | met | slice-final-2, sign-off |
-| Slice hold, shift and capture, FF | not negative | -7.0 ps on 21 top scan input paths (missed) | slice-final-2, sign-off |
-| Slice slew | 0.32 ns | 0.341 ns on 2 pins of bank 0's ``win_data`` nets (missed) | slice-final-2, sign-off |
-| Slice clock slew | 60 ps at TT | 186.3 ps on 15 merge capture registers (missed) | slice-final-2, sign-off |
-| Slice LVS, router markers | clean | LVS clean, 0 router markers | slice-final-2, sign-off |
-| Slice DRC, routing check | clean | clean (the kit's deck on 1,186 of 5,929 windows) | slice-final-2, sign-off |
-| Slice static drop, functional / shift workload | 1.8% | 3.02% (missed) / 0.60% | slice-final-2, sign-off |
-| Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 10.8 um | slice-final-2, own check |
-| Wiring over banks | vertical M7 only | 270 shapes in the banks' open side margins, besides 757 of pin access (missed) | slice-final-2, own check |
-| Flat timing, both netlists with their SPEFs | not negative | func setup -15.7 ps (SS); hold -7.0 ps (FF, every mode); shift and capture setup met | slice-final-2, own check |
-| Drop of both levels at 1.25 times workload power | 3% | 0.87% (shift); 4.08% (functional, missed) | slice-final-2, own check |
+| Slice setup, every mode, SS | not negative | met | slice-final-3, sign-off |
+| Slice hold, func, FF | not negative | -11.5 ps on 16 endpoints, worst ``u_ingress.word_q[63]`` to ``u_enc_sport.stage_value[10]/SI`` (missed) | slice-final-3, sign-off |
+| Slice hold, shift and capture | not negative | -16.2 ps at FF on 19 endpoints, -14.0 ps at SS on ``scan_in[32]`` (missed) | slice-final-3, sign-off |
+| Slice slew | 0.32 ns | 0.649 ns on 149 pins at SS (missed; 0.341 ns on 2 pins in slice-final-2) | slice-final-3, sign-off |
+| Slice clock slew | 60 ps at TT | 116.3 ps on 5 merge capture registers (missed; 186.3 ps on 15 in slice-final-2) | slice-final-3, sign-off |
+| Slice LVS, router markers | clean | LVS clean, 0 router markers | slice-final-3, sign-off |
+| Slice DRC, routing check | clean | SLICE_DRC | SLICE_DRC_RUN |
+| Slice static drop, functional / shift workload | 1.8% | SLICE_IR | slice-final-3, sign-off |
+| Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 10.8 um | slice-final-3, own check |
+| Wiring over banks | vertical M7 only | 243 shapes in the banks' open side margins, besides 756 of pin access (missed) | slice-final-3, own check |
+| Flat timing, both netlists with their SPEFs | not negative | func setup -56.7 ps (SS) across the boundary, where sign-off with the bank's timing model reads met; hold -17.1 ps (FF) and -13.6 ps (SS) on a top scan input port path (missed) | slice-final-3, own check |
+| Drop of both levels at 1.25 times workload power | 3% | SLICE_IRTOTAL | slice-final-3, own check |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, both levels from RTL to GDS through `make` with their views, and a whole sign-off run of each level. The project's own scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
+Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, both levels from RTL to GDS through `make` with their views, and a whole sign-off run of each level. The bank is signed off: bank-final-4 gave SIGNOFF PASS, after the ECO stage's one threshold-voltage swap closed its last hold miss. The flow has an ECO stage on the routed database (`flow/eco.tcl`): an extraction in a session of its own, then threshold-voltage swaps for the hold, setup and slew misses that extraction shows, which keep every cell's outline, pins and wires. The project's own scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
 
 Open:
-- Nothing is signed off. The bank's sign-off fails on one port path that misses hold by 1.5 ps at FF (``scan_in[6]`` to the first flop of its chain, whose clock comes 48 ps after the mean arrival the port counts from); every other check passes, slew and capacitance included.
-- The slice's sign-off (FAIL: 24 checks pass; levels fails because the bank's report does; ir, slack, clocks and electrical are open on their pending rows) misses by little in every mode: functional setup -15.7 ps on encoder SRAM addresses, functional hold -22.9 ps on the scan inputs into the banks and -7.0 ps on top scan input paths (also in shift and capture), slew on two repeater inputs, and clock slew at 15 merge capture registers whose leaf buffers stand up to 80 um away. The test-mode port and phase-step misses of slice-final-1 are gone.
-- A cause shared by the hold misses: the flow's estimates, at the clock tree and at global route, read the top's clock about 20% slower than sign-off's extraction (1.28 times at the top, 1.17 at the bank), so the top's registers come out about 40 ps ahead of the banks' at FF, and repair at global route works against figures that extraction does not keep. The flow's wire resistance and capacitance need calibrating to the extraction rules, which rebuilds both levels.
-- No ECO stage yet. Scratch trials on the routed bank (runs/bank-final-3.rst): a threshold-voltage swap, which changes no placement or wire, took its hold miss from -2.0 to -0.1 ps in the flow's own extraction; a buffer needs rerouting, and a trial reroute of the two changed nets ran the router's first pass over the whole block (14 minutes, 15.5 GB) and was stopped, so routing only changed nets is not established.
-- The slice's drop misses 1.8% at the functional workload: 3.02% at the encoder SRAMs along the notch, where bumps stand on one side only and the macros' supply pins read about 10 mV below the cells beside them. Both levels together come to 4.08% at 1.25 times workload power against 3%. The shift workload passes (0.60%, 0.87% together).
+- The slice is not signed off. In slice-final-3 every mode meets setup (the ECO stage took the extracted setup from -85.6 to +3.3 ps with 91 swaps), but hold misses by up to 16.2 ps, mostly on short paths into scan inputs whose cells are of the slowest flavor already (a buffer there needs rerouting, which the ECO stage does not do), 149 pins exceed the slew limit, and 5 merge capture registers exceed the clock slew limit. Flat timing across the hierarchy reads -56.7 ps of setup on the top-to-bank paths that sign-off, with the bank's timing model, reads met, so the bank's model and the flat netlist disagree there by about 60 ps.
+- Estimates at the slice's route stage. Global-route estimates give the slice's sparse clock nets about twice the capacitance they extract at, so once the tree was balanced on extraction-like clock estimates, hold repair at global route chased 285 misses of up to 107 ps between long and buffered branches (stopped after an hour). The route stage therefore keeps placement estimates for the slice in slice-final-3, and those read the long signal nets short: the stage's slew repair passed 149 pins that reach up to 0.649 ns after extraction, and the top-to-bank paths read 85.6 ps better than extraction before the ECO. The next step is global-route estimates for signal nets with the clock nets' parasitics from the placement estimates.
+- The slice's drop misses 1.8% at the functional workload (3.02% in slice-final-2) at the encoder SRAMs along the notch. A study on a scratch copy of the floorplan found most of the macros' own share in the thin M5 to M7 straps between their M4 pins and the M8 mesh; a macro grid with its own M5 straps at 1.44 um and an M7 pair took about 3 mV off the macros' own drop in that study, which is not enough alone and is not in the flow.
 - Bank utilization (55.39% against 54 +- 1), the SRAM clock branch limit at both levels, and wiring over the banks' open side margins are missed and stand in `signoff/pending`.
-- Which scripts built what: the bank's databases come from the scripts of commit 7648d62, and the slice's from 91e39c5. The route script changed after 7648d62 only for the slice (its own gate and repairs), but the bank's route stamp no longer matches it, so a fresh `make` reroutes the bank, and the slice after it; that rerun was not made.
+- Which scripts built what: the bank's databases come from the scripts of commit e9e4789, and the slice's from 1218e74. The route and ECO scripts changed after e9e4789 only for the slice or in ways that give the bank the same commands, but the bank's stamps no longer match them, so a fresh `make` reroutes the bank; that rerun was not made.
 
 ## Use
 
@@ -67,7 +65,7 @@ It runs the model's tests, the unit benches, the encoder proof, the bench, mutan
 
 The flow, one stage at a time, for either level (the slice needs the bank's views):
 
-    make synth|scan|floorplan|pdn|place|stitch|cts|route|finish LEVEL=acl_bank THREADS=8
+    make synth|scan|floorplan|pdn|place|stitch|cts|route|eco|finish LEVEL=acl_bank THREADS=8
     make views LEVEL=acl_bank
     make picture LEVEL=acl_bank STAGE=6_final
 
