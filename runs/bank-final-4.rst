@@ -55,4 +55,8 @@ The project's own checks
 
 ``make signoff-targets-acl_bank signoff-scan-acl_bank signoff-four_state-acl_bank signoff-floorplan-acl_bank``: utilization 55.39% (FAIL against 54 +- 1%), SLVT 0.78%, hold buffers 3.86%, insertion 486.0 ps mean at SS and 297.7 ps at FF, SRAM clock branches x up to 160.4 ps on 112 of 3,960 pairs at FF (FAIL). Scan shift through the 8 chains of the final netlist: 0 mismatches. Four-state run: 0 unknown. Floorplan checks on the final database: every item passes but utilization.
 
+``signoff run signoff/acl_bank.toml -D workload=shift --only power,ir -j 4 --out build/signoff/acl_bank-shift``: drop 0.098% (VDD) and 0.101% (VSS), as in bank-final-3.
+
 Views: mean register insertion 480.1 ps at SS (estimate 564.0 ps) and 273.5 ps at FF (328.2 ps), as in bank-final-3.
+
+The route and ECO scripts changed after e9e4789 for the slice (its estimates at global route and a fix in the ECO stage's path walk). The bank takes the same commands from them, but its stamps no longer match, so a fresh ``make`` builds the bank again from global route; that rerun was not made.

@@ -149,3 +149,14 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 13,348 (banks as macros) and 851,710 fill
      - 36.1% of the bounding square
      - `slice-final-2.rst`
+   * - slice-final-3
+     - acl_slice
+     - GDS, ECO stage, sign-off but routing and DRC
+     - met in every mode (sign-off); -56.7 across the boundary in flat timing
+     - 0 (sign-off)
+     - -11.5 at FF (func); -16.2 at FF (shift and capture)
+     - 0
+     - 0 router markers; DRC not run
+     - 12,675 (banks as macros)
+     - 36.06% of the bounding square
+     - `slice-final-3.rst`

@@ -1,7 +1,7 @@
 slice-final-3: extraction-like clock estimates, leaf buffers at their registers, buffered bank outputs and the ECO stage
 ======================================================================================================================
 
-The slice was built again from synthesis by ``make finish views LEVEL=acl_slice THREADS=8`` against the views of bank-final-4. Its placement and clock tree ran with the scripts of commit e9e4789, and the route stage onwards with those of ef6b182 (the two differ only in the route stage).
+The slice was built again from synthesis by ``make finish views LEVEL=acl_slice THREADS=8`` against the views of bank-final-4. Each stage ran with the scripts of commit 1218e74 for the files it reads (the build's script copies were compared with them). The route stage ran three times, as described below.
 
 Changes from slice-final-2
 --------------------------
@@ -49,6 +49,13 @@ Sign-off
     OPEN  clocks       12 of 15 items passed
             fail slew/func/TT: 116.28 ps (at most 60), u_merge.gen_capture[1].captured_kind_q[1]$_DFF_P_/CLK; 5 of 1922 pins over
     PASS  lvs          7 of 7 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.0041 % (at most 1.8), 21 mV at u_enc_sport.engine[3].u_engine.u_ram.u_macro (502.88, 552.192)
+            fail drop/VSS: 2.7577 % (at most 1.8), 19.3 mV at u_enc_dport.engine[3].u_engine.u_ram.u_macro (502.88, 720.192)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PARTIAL acl_slice-func (not signed off): 23 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: routing, drc
+
+The run of ``routing`` and ``drc`` alone was stopped after two hours, still in the routing check, with no result, so neither is judged on this database. Both passed on slice-final-2 (DRC on the deck's 1,186 sampled windows of 5,929).
 
 ============================= =============== ===============
 Figure                        slice-final-2   slice-final-3
@@ -64,12 +71,14 @@ SLVT share                    3.84%           4.28%
 hold buffers                  5.58%           4.87%
 ============================= =============== ===============
 
+The levels check passes now that the bank's report passes. The drop is as in slice-final-2, since the grid did not change. A study on a scratch copy of the floorplan, with only the eight encoder SRAMs loaded at 2.5 mW each and its own scripts, read 10.6 mV at the macros from the grid alone. Setting one layer group at a time to almost no resistance, M6 gave 2.0 mV, M5 3.1 mV, M7 5.8 mV, and M8 with M9 10.3 mV, so the macros' share sits in the thin M5 to M7 straps between their M4 pins and the M8 mesh. A macro grid with its own M5 straps at 1.44 um and an M7 pair read 7.6 mV there. That is not enough alone, and the change is not in the flow. The study also found the encoder macros to be fakeram7_256x32, 8.36 um wide, fed from the west only, since their column ends 0.5 um short of the notch's edge.
+
 With the bank's extracted insertion of 480.1 ps, the banks' registers come at 726 to 750 ps at SS against the top's mean of 715.7 ps, where slice-final-2 had the top about 70 ps ahead. The slew misses are the cost of the placement estimates at the route stage: the stage's slew repair read the long nets short.
 
 The project's own checks
 ------------------------
 
-``make signoff-floorplan-acl_slice signoff-targets-acl_slice signoff-scan-acl_slice signoff-four_state-acl_slice signoff-flat_timing``: floorplan items all pass (channels 7.7 and 10.8 um). SLVT 4.28%, hold buffers 4.87%, SRAM clock branches x up to 135.7 ps on all 1,640 pairs at FF (FAIL, 197.9 ps before), wiring over banks 243 shapes besides 756 of pin access (FAIL). Scan shift through the 36 chains: 0 mismatches. Four-state run: 0 unknown.
+``make signoff-floorplan-acl_slice signoff-targets-acl_slice signoff-scan-acl_slice signoff-four_state-acl_slice signoff-flat_timing``: floorplan items all pass (channels 7.7 and 10.8 um). SLVT 4.28%, hold buffers 4.87%, SRAM clock branches x up to 135.7 ps on all 1,640 pairs at FF (FAIL, 197.9 ps before), wiring over banks 243 shapes besides 756 of pin access (FAIL). Scan shift through the 36 chains: 0 mismatches. Four-state run: 0 unknown. ``make signoff-ir_total-func``: 4.06% at 1.25 times the functional workload power (acl_slice-func 3.00% + acl_bank-func 0.24%), FAIL against 3%. The shift workload (``signoff run signoff/acl_slice.toml -D workload=shift --only power,ir -j 2 --out build/signoff/acl_slice-shift``) passes at 0.61% (VSS), and both levels together at 1.25 times its power come to 0.89% (``make signoff-ir_total-shift``).
 
 Flat timing (``build/signoff/own/flat_timing/summary.txt``)::
 

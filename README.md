@@ -8,7 +8,7 @@ The routed bank (70 x 713 um): the cell strip on the left and the fifteen stage 
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`). `make check` passed 7 of 7 on a clean clone of commit a0cbec6 (about 7 minutes), which made the bench, mutant and coverage figures again; its result on this session's last commit is given under Status. The bank's sign-off figures come from `signoff run signoff/acl_bank.toml -j 4 --record` on the database built with the scripts of commit e9e4789 (run bank-final-4), which gave SIGNOFF PASS. The slice's come from the database built with the scripts of commit 1218e74 against the bank's views (run slice-final-3): `signoff run signoff/acl_slice.toml -j 8 --record` with every check but routing and DRC (a PARTIAL run), and routing and DRC in a run of their own. Figures marked slice-final-2 come from the earlier slice database (scripts of 91e39c5). `runs/signoff.csv` holds the recorded figures of both levels. SRAM timing and power rest on typical-only views and are estimates.
+Figures name the run that made them (see `runs/index.rst`). `make check` passed 7 of 7 on a clean clone of commit 58c1aa8 (about 7 minutes), which made the bench, mutant and coverage figures again; later commits change records and documents only. The bank's sign-off figures come from `signoff run signoff/acl_bank.toml -j 4 --record` on the database built with the scripts of commit e9e4789 (run bank-final-4), which gave SIGNOFF PASS. The slice's come from the database built with the scripts of commit 1218e74 against the bank's views (run slice-final-3): `signoff run signoff/acl_slice.toml -j 8 --record` with every check but routing and DRC (a PARTIAL run); a run of routing and DRC alone was stopped after two hours without a result. Figures marked slice-final-2 come from the earlier slice database (scripts of 91e39c5). `runs/signoff.csv` holds the recorded figures of both levels. SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,12 +35,12 @@ Figures name the run that made them (see `runs/index.rst`). `make check` passed 
 | Slice slew | 0.32 ns | 0.649 ns on 149 pins at SS (missed; 0.341 ns on 2 pins in slice-final-2) | slice-final-3, sign-off |
 | Slice clock slew | 60 ps at TT | 116.3 ps on 5 merge capture registers (missed; 186.3 ps on 15 in slice-final-2) | slice-final-3, sign-off |
 | Slice LVS, router markers | clean | LVS clean, 0 router markers | slice-final-3, sign-off |
-| Slice DRC, routing check | clean | SLICE_DRC | SLICE_DRC_RUN |
-| Slice static drop, functional / shift workload | 1.8% | SLICE_IR | slice-final-3, sign-off |
+| Slice DRC, routing check | clean | clean in slice-final-2 (the kit's deck on 1,186 of 5,929 windows); not judged on slice-final-3, whose run of these two checks was stopped after two hours, still in the routing check | slice-final-2, sign-off |
+| Slice static drop, functional / shift workload | 1.8% | 3.00% (missed) / 0.61% | slice-final-3, sign-off |
 | Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 10.8 um | slice-final-3, own check |
 | Wiring over banks | vertical M7 only | 243 shapes in the banks' open side margins, besides 756 of pin access (missed) | slice-final-3, own check |
 | Flat timing, both netlists with their SPEFs | not negative | func setup -56.7 ps (SS) across the boundary, where sign-off with the bank's timing model reads met; hold -17.1 ps (FF) and -13.6 ps (SS) on a top scan input port path (missed) | slice-final-3, own check |
-| Drop of both levels at 1.25 times workload power | 3% | SLICE_IRTOTAL | slice-final-3, own check |
+| Drop of both levels at 1.25 times workload power | 3% | 0.89% (shift); 4.06% (functional, missed) | slice-final-3, own check |
 
 ## Status
 
@@ -49,7 +49,7 @@ Closed: the specification and interface, the reference model, the full RTL (froz
 Open:
 - The slice is not signed off. In slice-final-3 every mode meets setup (the ECO stage took the extracted setup from -85.6 to +3.3 ps with 91 swaps), but hold misses by up to 16.2 ps, mostly on short paths into scan inputs whose cells are of the slowest flavor already (a buffer there needs rerouting, which the ECO stage does not do), 149 pins exceed the slew limit, and 5 merge capture registers exceed the clock slew limit. Flat timing across the hierarchy reads -56.7 ps of setup on the top-to-bank paths that sign-off, with the bank's timing model, reads met, so the bank's model and the flat netlist disagree there by about 60 ps.
 - Estimates at the slice's route stage. Global-route estimates give the slice's sparse clock nets about twice the capacitance they extract at, so once the tree was balanced on extraction-like clock estimates, hold repair at global route chased 285 misses of up to 107 ps between long and buffered branches (stopped after an hour). The route stage therefore keeps placement estimates for the slice in slice-final-3, and those read the long signal nets short: the stage's slew repair passed 149 pins that reach up to 0.649 ns after extraction, and the top-to-bank paths read 85.6 ps better than extraction before the ECO. The next step is global-route estimates for signal nets with the clock nets' parasitics from the placement estimates.
-- The slice's drop misses 1.8% at the functional workload (3.02% in slice-final-2) at the encoder SRAMs along the notch. A study on a scratch copy of the floorplan found most of the macros' own share in the thin M5 to M7 straps between their M4 pins and the M8 mesh; a macro grid with its own M5 straps at 1.44 um and an M7 pair took about 3 mV off the macros' own drop in that study, which is not enough alone and is not in the flow.
+- The slice's drop misses 1.8% at the functional workload (3.00%, VDD, in slice-final-3) at the encoder SRAMs along the notch. A study on a scratch copy of the floorplan found most of the macros' own share in the thin M5 to M7 straps between their M4 pins and the M8 mesh; a macro grid with its own M5 straps at 1.44 um and an M7 pair took about 3 mV off the macros' own drop in that study, which is not enough alone and is not in the flow.
 - Bank utilization (55.39% against 54 +- 1), the SRAM clock branch limit at both levels, and wiring over the banks' open side margins are missed and stand in `signoff/pending`.
 - Which scripts built what: the bank's databases come from the scripts of commit e9e4789, and the slice's from 1218e74. The route and ECO scripts changed after e9e4789 only for the slice or in ways that give the bank the same commands, but the bank's stamps no longer match them, so a fresh `make` reroutes the bank; that rerun was not made.
 
