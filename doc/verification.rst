@@ -19,7 +19,7 @@ A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and its first error. It s
 Runs
 ----
 
-``tb/runs.txt`` lists the runs, one set of plusargs per line. ``+period_ns`` sets the ``clk`` period (0.941 ns by default) and is added by the sign-off tool. ``+seed`` seeds ``$urandom``.
+The bench's ``plusargs`` list in ``design.json`` gives the runs, one set of plusargs an entry. ``+period_ns`` sets the ``clk`` period (0.941 ns by default) and is added by the sign-off tool. ``+seed`` seeds ``$urandom``.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ A unit bench drives one unit and may look inside it. Each is built and run by it
 Coverage
 --------
 
-``signoff run signoff/acl_slice.toml --only coverage -j 4`` measures the twelve runs of ``tb/runs.txt`` on the RTL with a reset register of its own for the merge and for each bank.
+``signoff run signoff/acl_slice.toml --only coverage -j 4`` measures the twelve runs of ``design.json`` on the RTL with a reset register of its own for the merge and for each bank.
 
 ========== ===================== ====
 Measure    Covered               Bar

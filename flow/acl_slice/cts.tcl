@@ -647,6 +647,27 @@ proc phase_excess {muxes} {
   return [lmap clock $clocked phase $phased {expr {$phase - $clock}}]
 }
 
+# a delay buffer stands beside its mux, except the first one on a phase net that comes from the ring
+# over more than 100 um, which stands halfway along it: bank 0's phase runs 167 um from its ring
+# buffer to its mux, and with the first buffer beside the mux that wire read 0.323 ns of slew at SS
+# in sign-off (slice-final-4) against 0.32, since the functional constraints hold the phase at 0 and
+# no repair sees the net
+proc phase_buffer_location {mux} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [lmap value [$mux getLocation] {expr {double($value) / $dbu}}]
+  set net [[$mux findITerm B1] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *u_clock_buffer_* [[$iterm getInst] getName]]} {
+      set source [lmap value [[$iterm getInst] getLocation] {expr {double($value) / $dbu}}]
+      set length [expr {abs([lindex $source 0] - [lindex $location 0]) + abs([lindex $source 1] - [lindex $location 1])}]
+      if {$length > 100.0} {
+        set location [lmap a $source b $location {expr {($a + $b) / 2.0}}]
+      }
+    }
+  }
+  return $location
+}
+
 proc slice_phases {} {
   uplevel #0 {
     set phase_muxes {}
@@ -675,8 +696,7 @@ proc slice_phases {} {
         set mux [lindex $phase_muxes $index]
         for {set i 0} {$i < [lindex $counts $index]} {incr i} {
           insert_buffer -buffer_cell BUFx4$primary_suffix -load_pins [list [sta_pin [$mux findITerm B1]]] \
-            -location [lmap value [$mux getLocation] {expr {double($value) / $dbu}}] \
-            -buffer_name clock_phase_ -net_name clock_phase_net_
+            -location [phase_buffer_location $mux] -buffer_name clock_phase_ -net_name clock_phase_net_
           incr phase_count
         }
       }

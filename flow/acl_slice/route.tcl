@@ -216,6 +216,37 @@ foreach inst [$block getInsts] {
 
 estimate_route_parasitics
 read_constraints
+
+# hold of the data input ports in the test modes
+# the test modes count the key and scan inputs from shift_top's mean arrival, and sign-off read
+# these port paths 6.5 ps worse in shift and capture than in func at FF (slice-final-4: scan_in[32]
+# into u_merge.gen_capture[0].captured_index_q[4]/SI +2.0 ps in func and -4.5 ps in shift,
+# key_data[21] into u_ingress.word_q[21]/D +2.6 and -3.9 ps; the top's internal paths read the
+# same in every mode); the repairs here see func alone, so the top's registers that capture a key
+# or scan input take 8 ps more hold uncertainty at their clock pins, which stays set through this
+# stage's later hold passes (a pin's uncertainty replaces the clock's 8 ps, and a constraints read
+# leaves it); their internal paths take the margin as well
+set port_hold_extra 8.0
+set port_clock_pins {}
+foreach path [find_timing_paths -from [get_ports {key_* scan_in*}] -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} {
+    utl::error FLW 98 "no clock pin on [get_full_name $cell], which captures an input port"
+  }
+  dict set port_clock_pins [get_full_name $clock_pin] 1
+}
+if {[dict size $port_clock_pins] == 0} {
+  utl::error FLW 99 "no register of the top captures a key or scan input"
+}
+set_clock_uncertainty -hold [expr {8.0 + $port_hold_extra}] [get_pins [dict keys $port_clock_pins]]
+utl::info FLW 89 [format "%d registers capturing input ports take %.0f ps more hold uncertainty" \
+  [dict size $port_clock_pins] $port_hold_extra]
+
 repair_design -slew_margin 20 -cap_margin 20
 repair_test_nets
 repair_timing -setup -setup_margin 10 -repair_tns 100
