@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the slice was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row gives a fault found that way, with its failing case, its severity, the fix now in the specification and in *Interface*, and the testbench run or sign-off run that covers it.
+The plan of the slice was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row gives a fault found that way, with its failing case, its severity, the fix now in the specification and in *Interface*, and the testbench run or sign-off run that checks it, with its result where a layout run made one.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ The plan of the slice was reviewed before design work by working concrete cases 
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
    * - R1
      - Configuration beats reached all four banks. A row write meant for row 17 of stage 3 in bank 2 went into every bank, so the slice held 256 distinct rules instead of 1,024, and a row read returned bank 0's word. An action write of 74 bits did not fit the 73 bits of ``win_*``.
      - high
@@ -38,39 +38,39 @@ The plan of the slice was reviewed before design work by working concrete cases 
      - Every beat must come at least two cycles after the last accepted one, and the parser keeps this for configuration beats too. A beat that breaks it, and a reserved beat, is discarded and counted in a saturating 16-bit counter that a table read returns.
      - discard run (back-to-back and reserved beats, count read back)
    * - R6
-     - The SRAM chip and write enables came from scan flops, so in shift the SRAMs were read and written on about half the shift edges, at about 0.34 mW each against the 0.1 mW idle figure of the shift workload.
+     - The SRAM chip and write enables came from scan flops, so in shift the SRAMs were read and written on about half the shift edges, at about 0.34 mW each (estimate) against the 0.1 mW idle figure of the shift workload.
      - medium
      - The SRAM wrappers hold chip enable and write enable low while the scan enable of their domain is high.
-     - shift run (table contents unchanged by a scan load), stage-enable unit bench (every stage macro idle in shift), sign-off IR drop with the shift workload (not yet run)
+     - shift run (table contents unchanged by a scan load), stage-enable unit bench (every stage macro idle in shift), sign-off IR drop with the shift workload (0.108% in the bank, bank-final-6, and 0.28% in the slice, slice-final-4, both met)
    * - R7
      - ``key_*`` and ``result_*`` were constrained on ``clk`` in the test modes, where their registers run on ``shift_top``. With 290 to 341 ps of launch latency the result path passed in func and failed in capture.
      - low
-     - In shift and capture these ports are constrained against the top's shift phase, which reaches the boundary as ``scan_phase`` (R12).
-     - sign-off timing of ``acl_slice`` in capture (not yet run)
+     - In shift and capture these ports are timed against ``shift_top`` at the mean clock arrival of the top's registers (R12).
+     - sign-off timing of ``acl_slice`` in capture (the result path is met; hold on input port paths is open, ``signoff/pending``)
    * - R8
-     - The 50 ps SRAM clock offset left out the 8 ps hold uncertainty and the 5% derate on the clock branches that are not shared. With a separate SRAM clock subtree (x about 330 ps at FF) all 3,960 SRAM inputs of a bank missed hold by 12 to 22 ps. The setup cost of the offset, about 90 ps at SS, was not budgeted.
+     - The 50 ps SRAM clock offset left out the 8 ps hold uncertainty and the 5% derate on the clock branches that are not shared. With a separate SRAM clock subtree (x about 330 ps at FF) all 3,960 SRAM inputs of a bank missed hold by 12 to 22 ps (estimate, typical SRAM views). The setup cost of the offset, about 90 ps at SS, was not budgeted.
      - medium
-     - Each SRAM clock branches from the leaf driver of the registers beside it, with the delay on the register side and x at most 50 ps. The offset is at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps at FF, and 90 ps are charged to register-to-SRAM setup at SS.
-     - sign-off hold at FF on the routed banks, the project's hold-buffer area script (below 10%) (neither run yet)
+     - Each SRAM clock branches from the leaf driver of the registers beside it, with the delay on the register side. The offset is at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps at FF, the budget for x is derived in *Specification*, and 90 ps are charged to register-to-SRAM setup at SS.
+     - sign-off hold at FF on the routed bank (+5.4 ps, bank-final-6), the project's target script (hold buffers 3.19% of cell area in the bank and 5.58% in the slice, x within its budget in the bank and over it in the slice)
    * - R9
      - The first encoder step ran from the ingress register at the elbow, 333 um up the column, through the compare and select to the farthest engine's SRAM. It took 883 ps in RVT, and 949 to 970 ps with the default wire RC. The plan's gate delays were SLVT figures.
      - medium
      - An encoder port register beside the engines, budgets restated in RVT, and a two-cycle priority encoder, which together set L at 33.
-     - placed timing at SS (runs slice-place-1, encoder loop +6.0 ps, and bank-place-1, priority encoder +207 ps), sign-off setup at SS (not yet run)
+     - placed timing at SS (runs slice-place-1, encoder loop +6.0 ps, and bank-place-1, priority encoder +207 ps), sign-off setup at SS (+18.1 ps in bank-final-6, +3.8 ps in slice-final-4)
    * - R10
      - A 69 x 712 um bank came to 54.6 to 55.0% utilization with taps, not 54%. The top's macro area was 5,618 um2 rather than 5,560, and the power density 0.32 W/mm2 at workload power and 0.40 W/mm2 at 1.25 times.
      - low
-     - The bank is about 70.3 x 712 um, set from the cell area, and the figures are corrected.
-     - the project's floorplan check on the placed bank, in CI (54.58% in bank-place-1)
+     - The bank's width is set from the cell area (71.82 x 713.34 um), and the figures are corrected.
+     - the project's floorplan check on the placed bank in CI, and on the final bank (53.91% in bank-final-6)
    * - R11
      - One ``scan_en`` pin fed all five shift domains without a register, so it had no safe moment to change across the staggered phases. A change at 2.5 ns gave banks 2 and 3 one shift fewer than the top. Inside a bank ``scan_en`` travelled about 650 ps, plus buffering, to 5,700 flops.
      - high
      - ``scan_en`` is sampled on ``shift_top`` by an unscanned flop and again in each bank on its own phase, and the internal enable is ANDed with ``test_mode``. These paths are timed in the test modes.
-     - scan-enable unit bench (shift edges counted in each domain while ``scan_en`` changes at random points; the unsampled pin of the plan fails it), sign-off timing in shift and capture (not yet run)
+     - scan-enable unit bench (shift edges counted in each domain while ``scan_en`` changes at random points; the unsampled pin of the plan fails it), sign-off timing in shift and capture (met in the bank, bank-final-6, and on these paths in the slice, slice-final-4)
    * - R12
      - Ports timed by the divided shift clocks received neither the clock nor its phase at the boundary, and the ring's first edge after ``test_mode`` rose was not defined, so a scan controller had to guess the alignment.
      - medium
-     - The output ``scan_phase`` forwards ``shift_top``. The ring is clear while ``test_mode`` is low and starts by itself, so ``shift_top`` first rises at the first ``clk`` edge after ``test_mode`` rises and bank k's phase at edge k + 2. The test-mode ports are constrained against ``scan_phase``.
-     - shift run (checks ``scan_phase``), test-clock unit bench (each domain clock against its phase), sign-off timing in the test modes: in slice-final-1 the ports timed from ``scan_phase`` missed hold by up to 596 ps, since the phase leaves the ring about 600 ps ahead of the top's registers; the ports now count from ``shift_top`` at the registers' mean arrival, and ``scan_phase`` is data on ``test_clk``
+     - The output ``scan_phase`` forwards ``shift_top``. The ring is clear while ``test_mode`` is low and starts by itself, so ``shift_top`` first rises at the first ``clk`` edge after ``test_mode`` rises and bank k's phase at edge k + 2. The test-mode ports are timed against ``shift_top`` at the mean clock arrival of the top's registers, and ``scan_phase`` is data on ``test_clk``.
+     - shift run (checks ``scan_phase``), test-clock unit bench (each domain clock against its phase), sign-off timing in the test modes. In slice-final-1 the ports timed from ``scan_phase`` missed hold by up to 596 ps, because the phase leaves the ring about 600 ps ahead of the top's registers.
 
 No fault was found in the 90-bit key and its fifteen chunks, the latency table, the binary search with entry 0, entry 128 and the Gray code, the queue depth of four, clean-copy reads, the row write cycle on single-port SRAMs, rule numbering, the setup and hold between neighbouring shift phases, the chains kept within their domains, the IR split of 1.8% and 0.6%, pin counts, channel widths, SRAM power near 90 mW, flop counts, or the SLVT need near 5% of cells.

@@ -34,7 +34,7 @@ A slice-level netlist instantiates ``acl_bank``, whose netlist, Liberty and LEF 
 Outline and pins
 ----------------
 
-The slice is an L in a square of 761.4 um. The notch, the region x ≥ 507.6 um and y ≥ 380.7 um, is not part of the slice (*Specification*, Floorplan). In slice-final-3 the banks stand at x = 8.208, 88.992, 169.776 and 250.560 um, y = 24.030 um, each 69.984 x 713.34 um (bank-final-4), and the pins below are placed as that run gives them. Every signal pin is on M4 or M5.
+The slice is an L in a square of 761.4 um. The notch, the region x ≥ 507.6 um and y ≥ 380.7 um, is not part of the slice (*Specification*, Floorplan). From slice-final-4 on, the banks stand at x = 8.208, 91.152, 174.096 and 257.040 um, y = 24.030 um, each 71.820 x 713.340 um (bank-final-5 and bank-final-6), and the pins below are placed as those runs give them. Every signal pin is on M4 or M5.
 
 =============================================== ======= ==================================================================
 Pins                                            Layer   Place (um, from the slice's lower-left corner)
@@ -43,8 +43,8 @@ key_valid, key_data[63:0]                       M4      notch's vertical inner e
 key_data[127:64]                                M5      notch's horizontal inner edge y = 380.7, x from 508.1 to 529.3
 result_valid, result_read, result_hit,          M5      bottom edge, x from 465.6 to 498.4
 result_rule, result_data
-clk, rst_n, test_mode, scan_en, scan_phase      M5      bottom edge, x = 324.6, 325.6, 326.6, 327.6 and 328.6
-scan_in, scan_out[8 k + 7 : 8 k]                M5      bottom edge below bank k, x from 32.3 + 80.784 k to 36.6 + 80.784 k
+clk, rst_n, test_mode, scan_en, scan_phase      M5      bottom edge, x = 332.9, 333.9, 334.9, 335.9 and 336.9
+scan_in, scan_out[8 k + 7 : 8 k]                M5      bottom edge below bank k, x from 32.3 + 82.944 k to 36.6 + 82.944 k
 scan_in, scan_out[35:32]                        M5      bottom edge beside the result pins, x from 459.6 to 462.6
 VDD, VSS                                        M9      mesh straps over the whole L
 =============================================== ======= ==================================================================
@@ -56,7 +56,7 @@ Power
 
 The slice has one supply, VDD at 0.7 V, and VSS. Its LEF supply pins are the M9 straps, each 1.6 um wide, those of one net 6.25 um apart with VDD and VSS alternating, crossed by M8 straps of the same pitch (12.5 um up to slice-final-3). The banks' supply pins are their M6 straps, on which the slice's M7 straps land.
 
-The bump map is part of the slice's grid. In slice-final-3 it has 175 sites on a 50 um pitch, the first at (32.6, 55.7) um, VDD where the column and row numbers add up to an even number and VSS elsewhere, with no site whose 16 um pad would reach into the notch. Each site lies over two M9 straps of each net. The chip's bumps must stand on these sites, because sign-off computes the drop with ideal supplies at the points on the straps under them, which ``flow/acl_slice/bumps.toml`` lists (528 for VDD and 522 for VSS; 264 and 261 up to slice-final-3). Drop in the package and the bumps comes on top of the slice's figures.
+The bump map is part of the slice's grid. From slice-final-3 on it has 175 sites on a 50 um pitch, the first at (32.6, 55.7) um, VDD where the column and row numbers add up to an even number and VSS elsewhere, with no site whose 16 um pad would reach into the notch. Each site lies over two M9 straps of each net. The chip's bumps must stand on these sites, because sign-off computes the drop with ideal supplies at the points on the straps under them, which ``flow/acl_slice/bumps.toml`` lists (528 for VDD and 522 for VSS; 264 and 261 up to slice-final-3). Drop in the package and the bumps comes on top of the slice's figures.
 
 The drop budget is 3% of the supply at 1.25 times workload power, of which the slice's top grid takes 1.8% and each bank 0.6% at workload power (*Specification*, Power and IR drop). The measured drops are in `Figures`_.
 

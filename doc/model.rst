@@ -13,9 +13,11 @@ Use
    model = AclSlice()
    for _ in range(8):
        model.step(rst_n=0)
-   model.step()
-   model.step()
+   for _ in range(3):
+       model.step()
    model.step(1, config_beat(KIND_WRITE, TABLE_ACTION, bank=2, index=7, data=0x77))
+
+Beats are taken from the third edge after the first one at which ``rst_n`` is high (edge j + 3 in *Interface*, Reset), so the example steps three idle edges first.
 
 ``step(key_valid, key_data, rst_n)`` returns a ``Result`` (edge, read, hit, rule, data) or ``None``. ``model.results`` keeps every result beat. ``rule_rows`` and ``program_bank`` build the configuration beats that write a rule set into all 64 rows of the fifteen stages, and ``enable_beats`` the beats that set the rule enables. ``run`` drives a list of beats after a reset at a given spacing.
 

@@ -1,9 +1,9 @@
 Specification
 =============
 
-The slice ``acl_slice`` classifies one IPv4 search key every two cycles of a 1.0625 GHz clock (941 ps) against 1,024 rules, and returns the 64-bit action of the lowest-numbered rule that matches. It is built in ASAP7 as a top level and four identical hardened rule banks (``acl_bank``, instances ``u_bank0`` to ``u_bank3``), with 72 SRAM macros and about 96,000 placed cells. One classification every two cycles gives 531 Mpps, against the 446 Mpps of three 100GbE ports at minimum frame size.
+The slice ``acl_slice`` classifies one IPv4 search key every two cycles of a 1.0625 GHz clock (941 ps) against 1,024 rules, and returns the 64-bit action of the lowest-numbered rule that matches. It is built in ASAP7 as a top level and four identical hardened rule banks (``acl_bank``, instances ``u_bank0`` to ``u_bank3``), with 72 SRAM macros and about 110,000 placed cells (4 x 24,139 in the banks and 13,003 at the top in slice-final-4, against 96,000 planned). One classification every two cycles gives 531 Mpps, against the 446 Mpps of three 100GbE ports at minimum frame size.
 
-The ports, beat formats, tables, latency and the internal bank interface are given in the document *Interface*, and are not repeated here.
+Ports, beat formats, tables and the internal bank interface are in *Interface*.
 
 Function
 --------
@@ -259,7 +259,7 @@ Times are from a rising edge of ``shift_top``. ``shift_top`` first rises at the 
 
 ``scan_en`` is sampled by an unscanned flop on the top's domain clock. Its output drives the bank ``scan_en`` ports, and each bank samples it again with an unscanned flop on its own clock. In each domain the internal scan enable is that flop's output AND ``test_mode``, and it drives the scan flops, the test enables of the clock gates and the SRAM wrappers. ``scan_en`` is low in functional mode, so both flops hold zero when ``test_mode`` rises. The first edge of every domain in the test modes therefore captures, and shifting starts one edge later at the earliest. A change sampled at top edge T takes effect in the top at T + 5 ns and in bank k at T + k + 6 ns, so every domain makes the same number of shift cycles. The paths from ``scan_en`` to these flops and from the flops to about 5,700 scan enables in a bank are timed in shift and capture.
 
-``scan_phase`` carries ``shift_top`` as it leaves the ring: it is high for one period of the test clock from each rising edge of ``shift_top``, and low in functional mode. The scan controller samples it on its test clock to find the top's edge among the five; it is timed as data on ``test_clk``, from the mean clock arrival at the ring flops, and is due 150 ps before the next edge. The test-mode ports are timed against ``shift_top`` at the mean clock arrival of the top's registers, as the functional ports are against ``clk``, for a rising edge there at T. The phase leaves the ring about 600 ps ahead of the top's registers, so ports timed from ``scan_phase`` itself missed hold by up to 596 ps (run slice-final-1).
+``scan_phase`` carries ``shift_top`` as it leaves the ring. It is high for one period of the test clock from each rising edge of ``shift_top`` and low in functional mode. The scan controller samples it on its test clock to find the top's edge among the five. It is timed as data on ``test_clk``, from the mean clock arrival at the ring flops, and is due 150 ps before the next edge. The test-mode ports are timed against ``shift_top`` at the mean clock arrival of the top's registers, as the functional ports are against ``clk``, for a rising edge there at T. The ports are not timed from ``scan_phase`` itself, because the phase leaves the ring about 600 ps ahead of the top's registers.
 
 ================================ ================================== =========================================
 Ports                            Register                           Timing
@@ -275,22 +275,23 @@ Every register is a scan flop except the ring and the two kinds of scan-enable f
 Floorplan
 ---------
 
-The die is an L whose bounding box is a square of side S, about 760 um, set at RTL freeze from the bank height. The notch is the region x ≥ 2S/3, y ≥ S/2, with coordinates from the lower-left corner, so the L covers 5/6 of the square (about 481,000 um2). Data moves in a U. Keys enter on the notch's inner edges near the elbow, climb the encoder column along the notch's left edge, cross the top band to the bank heads, run down the banks, and return along the bottom band to the action region below the elbow.
+The die is an L whose bounding box is a square of side S. S is the bank height and a 24 um band above the heads and below the tails, rounded up to a multiple of 3.24 um so that the notch corner falls on whole sites and rows, which gives S = 761.4 um. A band carries the 376 slot wires or the 304 winner wires on M4 and M6, which have 875 tracks in 24 um. The notch is the region x ≥ 2S/3, y ≥ S/2, with coordinates from the lower-left corner, so the L covers 5/6 of the square (483,100 um2). Data moves in a U. Keys enter on the notch's inner edges near the elbow, climb the encoder column left of the notch, cross the top band to the bank heads, run down the banks, and return along the bottom band to the action region below the elbow.
 
 =================== ============================================= ==============================================================
-Region              Extent (S = 760 um)                           Contents
+Region              Extent (S = 761.4 um)                         Contents
 =================== ============================================= ==============================================================
-banks               x from 8 to 322 um, y from 24 to 736 um       four banks in R0, side by side with 11 um channels
+banks               x from 8.2 to 328.9 um, y from 24.0 to 737.4  four banks in R0, side by side with 11.1 um channels
 top band            above the banks, up to x = 2S/3               broadcast and repeater registers, horizontal top wiring
 bottom band         below the banks, across the whole width       capture registers, horizontal top wiring
-encoder column      against x = 2S/3, from y = S/2 up 336 um      eight 256x32 macros, the engines and delay line on their left,
-                                                                  ingress and beat decode at the foot
-action region       against x = 2S/3, below y = S/2               four 256x64 macros, merge, result register
-middle              x from 322 um to the two columns              rest of the top logic, ring, synchronizer, clock muxes
-under the notch     x above 2S/3, y below S/2                     decap only
+encoder column      centred 50 um left of x = 2S/3, from          eight 256x32 macros, the engines and delay line on their left,
+                    y = S/2 + 24 um upward                        ingress and beat decode at the foot
+action column       from x = 2S/3 + 2 um, from the banks' foot    four 256x64 macros, with the merge and the result register
+                    upward                                        on their left
+middle              x from 329 um to the two columns              rest of the top logic, ring, synchronizer, clock muxes
+under the notch     right of the action column, y below S/2       decap only, with a corner left open for the ingress registers
 =================== ============================================= ==============================================================
 
-Each bank is a rectangle of about 70.3 x 712 um at 54% utilization. Its fifteen macros stand in one column on its right side, stage 0 at the top, with their pins facing the cell strip on its left. The encoder and action macros are in columns in R0 with their pins facing the logic on their left, and the four macros of each encoder are adjacent. Macros in a column stand 0.096 um (two M4 tracks) apart, because the M4 obstruction of a macro counts as wide metal, which needs 72 nm of spacing, and the first pin of the macro above an abutted one lies 48 nm from it. Channels between banks are 11 um, against 12 um at most. Utilization means standard cells, taps and macros over the core area of a level, and the project's own script measures it.
+Each bank is a rectangle of 71.82 x 713.34 um at 54% utilization. Its fifteen macros stand in one column on its right side, stage 0 at the top, with their pins facing the cell strip on its left. The encoder and action macros are in columns in R0 with their pins facing the logic on their left, and the four macros of each encoder are adjacent. Macros in a column stand 0.096 um (two M4 tracks) apart, because the M4 obstruction of a macro counts as wide metal, which needs 72 nm of spacing, and the first pin of the macro above an abutted one lies 48 nm from it. Bank origins lie on a 0.432 um grid, which puts the banks' M5 pins on the top's tracks and their edges on whole sites, and the pitch nearest to an 11 um channel gives 11.1 um. The channels stay at 12 um at most, because wider ones only lengthen every band wire. Utilization means standard cells, taps and macros over the core area of a level, and the project's own script measures it.
 
 Over a bank the top routes only vertically, on M7, so every horizontal top wire runs in the top band, the bottom band or the middle region. Bank pins are on M5 on the bank's top and bottom edges.
 
@@ -306,7 +307,7 @@ bank slot_*, rst_n                              bank top edge
 bank win_*, clk, test_mode, scan_*              bank bottom edge
 =============================================== =========================================================
 
-The power grid has M1 and M2 rails and M5 and M6 straps in every level, with M5 straps across the macros' M4 supply pins. A bank's supply pins are its M6 straps. At the top, M7 straps land on the banks' M6, and M8 and M9 form a mesh that carries supply alone. Bumps sit on the M9 mesh on a 50 um pitch over the whole L, alternating VDD and VSS (about 190 bumps), and they are the feed points for IR drop.
+The power grid has M1 and M2 rails and M5 and M6 straps in every level, with M5 straps across the macros' M4 supply pins. A bank's supply pins are its M6 straps. At the top, M7 straps land on the banks' M6, and M8 and M9 form a mesh at 6.25 um, an eighth of the bump pitch, that carries supply alone. A macro grid covers the encoder and action SRAMs with M5 straps at 0.96 um and M7 straps at 2.16 um and vias down to their M4 pins, and M5 and M7 are denser over the encoder logic. The encoder column stands between two bump columns, because fed from the west only it dropped 21 mV. Bumps sit on the M9 mesh on a 50 um pitch over the whole L, alternating VDD and VSS (175 sites), and they are the feed points for IR drop.
 
 Sizes and margins
 -----------------
@@ -314,9 +315,9 @@ Sizes and margins
 Area
 ~~~~
 
-A bank's fifteen macros take 15 x 33.25 x 46.80 = 23,341 um2, and its cells and taps about 3,700 um2 for the 21,000 cells planned. At 54% that needs a core of about 50,100 um2. The macro column is 702 um tall, and with its end margins sets the bank height at 712 um, so the bank is about 70.3 um wide. The top's twelve macros take 5,618 um2.
+A bank's fifteen macros take 15 x 33.25 x 46.80 = 23,341 um2, and its cells and taps about 3,700 um2 for the 21,000 cells planned. The macro column is 703.3 um tall (15 macros of 46.80 um and 14 gaps of 0.096 um), and a band of rows of 4.4 um above and below it sets the core height at 712.26 um (2,638 rows). The floorplan sizes the core width for 52.6% utilization at the scan netlist, because placement repair, the tree and hold repair add about 1.4 points and the 54% is the routed figure. With the measured cell area that gives a core of 70.74 um, and with a margin of two rows on each side a bank of 71.82 x 713.34 um. The top's twelve macros take 5,618 um2.
 
-The registers alone give about 5,700 flops in a bank: 3,840 in the stage vectors, 630 in the key skew line, 768 in the entry vector, staging and enable registers, and the rest in the control registers, priority encoder and ports. The top has about 2,600. Cell counts are taken at the first synthesis against the planned 21,000 per bank and 12,000 at the top.
+The registers alone give about 5,700 flops in a bank: 3,840 in the stage vectors, 630 in the key skew line, 768 in the entry vector, staging and enable registers, and the rest in the control registers, priority encoder and ports. The top was planned at about 2,600 and has 1,922. Cell counts are taken at the first synthesis against the planned 21,000 per bank and 12,000 at the top.
 
 Timing
 ~~~~~~
@@ -331,7 +332,7 @@ encoder loop (estimate)      240 SRAM (derated) + 250 compare + 100 select + 40 
 first step (estimate)        80 port register + 250 compare + 100 select + 40 wire + 25 OCV + 90     670     271
                              SRAM clock offset + 55 + 30
 stride stage (estimate)      240 SRAM + 45 OA21 + 40 wire + 36 setup + 30 + 15 OCV                   406     535
-priority encoder             700 to 900 in one cycle in RVT, so two cycles of about half each        450     490
+priority encoder             700 to 900 in one cycle in RVT, so two cycles of about half each        450     491
 broadcast hop, up to 450 um  80 + 405 repeated wire (0.9 ps/um) + 36 + 30 + 25 OCV                   576     365
 key input                    330 input delay + 100 buffer and wire + 36 + 30 (data bits)             496     445
 result output                100 clock-to-output + 50 buffer + 470 output delay + 30 + 30 OCV        680     261
@@ -346,19 +347,19 @@ A bank has 3,960 SRAM input pins (15 macros of 6 address, 256 data, chip enable 
 
 At FF, with 5% derate on the branches that are not common, 8 ps hold uncertainty and the macro's 50 ps hold, the hold check at an SRAM input with offset d reads 0.95 (d + x + c) ≥ 1.05 x + 50 + 8, where c is the fastest clock-to-output of a driving flop (35 to 50 ps). The offset must therefore be at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps, and x enters only through the derate, at about 0.1 ps of offset for each picosecond. Where the tree gives less offset, hold repair pads the SRAM input.
 
-The budget for x is 200 ps at FF, which needs an offset of at most 47 ps (c = 35). It follows from the routed levels rather than from the 50 ps first planned. In bank-final-4, x reached 160.4 ps on 112 of 3,960 pairs (the address and enable registers outside each macro's own leaf net), the least offset was 18.0 ps, and hold repair kept hold buffers at 3.86% of the cell area, with sign-off's setup and hold met at every SRAM pin in every mode and corner. In slice-final-3, x reached 135.7 ps on all 1,640 pairs, since the encoder and action SRAMs lie up to 300 um from their registers and their clocks branch high in the tree, the least offset was 54.8 ps, and hold buffers took 4.87%. These figures rest on the typical-only SRAM views and are estimates.
+The budget for x is 200 ps at FF. At that x and with c = 35 ps the offset must be at least 47 ps, and where the tree gives less, hold repair pads the input. The budget was first 50 ps, which the routed bank missed on 112 of 3,960 pairs (the address and enable registers outside each macro's own leaf net) while its hold buffers stayed under 4% of the cell area and sign-off's setup and hold held at every SRAM pin. Since x enters the offset at about 0.1 ps a picosecond, 200 ps asks 16 ps more offset than 50 ps, about two hold buffers on a pair that the tree leaves short. The measured x, offsets and hold-buffer shares are in ``runs/index.rst``, and rest on the typical-only SRAM views, so they are estimates.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-At workload power the SRAMs take about 90 mW and the logic and clocks about 65 mW, 155 mW over 0.481 mm2, or 0.32 W/mm2 (0.40 W/mm2 at 1.25 times). The specification allows 3% static drop at 1.25 times workload power, which is 2.4% at workload power because the drop scales with current. The drops of the top grid and of a bank grid add at the bank's cells, so the top takes 1.8% and each bank 0.6%.
+The plan put the top's SRAMs at about 90 mW and its logic and clocks at about 65 mW at workload power. Sign-off reads 336.6 mW for the slice with its four banks at the functional workload (slice-final-4), or 0.70 W/mm2 over the L, an estimate because the SRAMs' power rests on their typical views. The specification allows 3% static drop at 1.25 times workload power, which is 2.4% at workload power because the drop scales with current. The drops of the top grid and of a bank grid add at the bank's cells. The top's grid carries the current of the whole slice from the bumps down to the banks' M6 straps, while a bank's grid carries only its own current from those straps to its rails, so the split gives the top 1.8% and each bank 0.6%.
 
 Hold buffers stay under 10% of cell area, and SLVT cells under 32% of cells. The SRAM clock offset keeps the largest hold need out of buffers, and with the two-cycle priority encoder the SLVT share is expected near 5%. Both are measured by the project's own scripts.
 
 Status
 ------
 
-The RTL is frozen at commit 0af9d8b, the last commit that changed ``rtl/`` or ``macros/`` before the first full pass. From the freeze on, the coverage check (90% of lines and branches, 100% measured) runs in CI with the bench and mutants. A later RTL change needs a reason from a report, a review or a failing test, and is listed here with it. The budgets above are estimates derived by hand, and runs/ compares them with the flow's timing.
+The RTL is frozen at commit 0af9d8b, the last commit that changed ``rtl/`` or ``macros/`` before the first full pass. From the freeze on, the coverage check (90% of lines and branches, 100% measured) runs in CI with the bench and mutants. A later RTL change needs a reason from a run report or a failing test, and is listed here with it. The budgets above are estimates derived by hand. The encoder loop measured +6.0 ps after placement (slice-place-1), not the 196 ps estimated, and it sets the slice's worst setup (at an encoder SRAM's chip enable). The measured slacks are in ``runs/index.rst``.
 
 .. list-table::
    :header-rows: 1

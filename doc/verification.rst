@@ -19,7 +19,7 @@ A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and its first error. It s
 Runs
 ----
 
-The bench's ``plusargs`` list in ``design.json`` gives the runs, one set of plusargs an entry. ``+period_ns`` sets the ``clk`` period (0.941 ns by default) and is added by the sign-off tool. ``+seed`` seeds ``$urandom``.
+The bench's ``plusargs`` list in ``design.json`` gives the twelve runs, one entry of plusargs for each: the six tests below with one to three seeds each. ``+period_ns`` sets the ``clk`` period (0.941 ns by default) and is added by the sign-off tool. ``+seed`` seeds ``$urandom``.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ In the RTL the chains are not stitched and ``scan_out`` is low, so the shift run
 Unit benches
 ------------
 
-A unit bench drives one unit and may look inside it. Each is built and run by its ``run.sh``, whose exit status is the result, and its flops power up at random values. The three below check behaviour that the slice's ports do not show.
+A unit bench drives one unit and may look inside it. Each is built and run by its ``run.sh``, whose exit status is the result, and its flops power up at random values. The benches below check behaviour that the slice's ports do not show, or check a level alone.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,15 @@ A unit bench drives one unit and may look inside it. Each is built and run by it
    * - Bench
      - Unit
      - What it checks
+   * - ``tests/bank``
+     - ``acl_bank``
+     - The bank alone against a reference state of its tables: every row of every stage written, searches before and after rules are enabled, a rule rewrite followed at once by a search that needs it, row reads, and resets sampled at each edge after the last slot, with slots offered in reset that the bank must drop. Keys and fields of slots that are not valid are random and must be ignored.
+   * - ``tests/top``
+     - ``acl_slice``
+     - A short search run through the whole slice: one rule in each bank, with each bank the lowest hit for one key and one key that matches no rule, begin values of 256 i in both encoders, and the tables read back.
+   * - ``tests/scan_enable``
+     - ``acl_slice``
+     - 40 trials in which ``scan_en`` rises and falls at random 0.1 ns steps of the 5 ns phase cycle. Every shift domain must see its own scan enable high at the same number of its edges as the top.
    * - ``tests/encoder_reset``
      - ``range_encoder``
      - 400 resets of 8 to 12 edges at random distances from the last beat, half of them within eight edges of a begin-value read. The output register (code and read data) holds from the second reset edge to the end of reset, so a search or read that reset removes never reaches it. The write-queue tail and the head of every engine are zero from the fifth reset edge on.
@@ -109,7 +118,7 @@ lines      100% (339 of 339)     90%
 branches   100% (133 of 133)     90%
 ========== ===================== ====
 
-Nothing is listed as uncovered, and no exclusion is used. Full line and branch coverage does not mean that every behaviour is checked. The mutants below and the list under *Not covered* give what remains.
+Nothing is listed as uncovered, and no exclusion is used. The mutants below and the list under *Not covered* give what remains.
 
 Mutants
 -------
@@ -228,7 +237,7 @@ Flat figures can differ from the levels' own for two reasons. A bank's clock pin
 Target checks
 ~~~~~~~~~~~~~
 
-The targets that sign-off does not measure are checked by the project's own scripts. ``tests/floorplan/check_floorplan.py`` holds a placed or final database to its level's floorplan. For the bank this means the 54 ± 1% utilization, the stage SRAM column with its keep-out and the gap between macros, and the pin sides. For the slice it means the L outline of die and core, the four banks in R0 in one row with channels of at most 12 um, the top SRAM columns, and the pin sides of the floorplan table in *Specification*, where "near the elbow" is taken as within 50 um. ``tests/targets/run.sh LEVEL [DATABASE [SPEF]]`` runs this check on the final database and two more. ``check_targets.py`` limits SLVT cells to 32% of the standard cells and the buffers that repair_timing names ``hold<N>`` to under 10% of the cell area, and at the slice it allows only vertical M7 wires over a bank. ``clock_tree.tcl`` times the database at SS and FF with the functional constraints and propagated clocks, and reports insertion delay and skew over the registers on ``clk``, for which the specification gives no limit. For every register that drives an SRAM input it measures the clock latency x from the last point shared with the SRAM to the SRAM's clock pin, which must be at most 50 ps at FF. ``tests/ir_total/check_ir.py`` adds the worst static drop of the slice's sign-off run to that of the bank's, on the same workload, and holds 1.25 times the sum to 3%. Each script prints one PASS or FAIL line for each target and exits with 1 when a target is missed or cannot be judged.
+The targets that sign-off does not measure are checked by the project's own scripts. ``tests/floorplan/check_floorplan.py`` holds a placed or final database to its level's floorplan. For the bank this means the 54 ± 1% utilization, the stage SRAM column with its keep-out and the gap between macros, and the pin sides. For the slice it means the L outline of die and core, the four banks in R0 in one row with channels of at most 12 um, the top SRAM columns, and the pin sides of the floorplan table in *Specification*, where "near the elbow" is taken as within 50 um. ``tests/targets/run.sh LEVEL [DATABASE [SPEF]]`` runs this check on the final database and two more. ``check_targets.py`` limits SLVT cells to 32% of the standard cells and the buffers that repair_timing names ``hold<N>`` to under 10% of the cell area, and at the slice it allows only vertical M7 wires over a bank. ``clock_tree.tcl`` times the database at SS and FF with the functional constraints and propagated clocks, and reports insertion delay and skew over the registers on ``clk``, for which the specification gives no limit. For every register that drives an SRAM input it measures the clock latency x from the last point shared with the SRAM to the SRAM's clock pin, and holds it to the budget of *Specification* (SRAM clock offset) at FF. ``tests/ir_total/check_ir.py`` adds the worst static drop of the slice's sign-off run to that of the bank's, on the same workload, and holds 1.25 times the sum to 3%. Each script prints one PASS or FAIL line for each target and exits with 1 when a target is missed or cannot be judged.
 
 Limits of the netlist benches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,9 +249,9 @@ Not covered
 
 - Saturation of the discard count at 65,535 needs 65,536 discarded beats, which is beyond the run-time budget of the bench. The count is checked up to a few hundred.
 - RULES below 256, since the bench overrides no parameter.
-- Capture mode beyond the capture edges at each change of mode, and the contents of the scan chains. The scan shift simulation covers the chains.
+- Capture mode beyond the capture edges at each change of mode, and the contents of the scan chains. The scan shift simulation checks the chains' connections and order at zero delay, and sign-off's timing checks their timing.
 - Row read-back is a sample (four rows per stage and bank in the tables run, four more in the shift run). Every row is written, and searches reach the rest.
-- R7 to R10 concern timing, clock trees and area, and are covered by sign-off runs.
+- R7 to R10 concern timing, clock trees and area, and sign-off and the target scripts judge them. R9 and R10 are met. R7 is open on the slice (hold in shift and capture), and R8 is met in the bank and missed in the slice (see ``signoff/pending``).
 - The unit benches are outside the sign-off mutant check, which counts only benches that stay at the slice's ports. The survivors above therefore stay on its list.
 - Accesses in flight when ``clk`` stops for a change of ``test_mode``. *Interface* does not define them, so no run starts a test mode with slots in flight.
 - Scan data in the macro enable flops and in the encoders' write queues after a shift. With the chains unstitched the RTL flops keep functional values in shift, so no run shows the writes that scan data in those flops would make between the end of the shift and the reset.

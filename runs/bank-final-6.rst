@@ -24,6 +24,8 @@ sign-off setup (SS)              +18.1 ps        +18.1 ps
 sign-off hold (FF)               +5.4 ps         +5.4 ps
 ================================ =============== ===============
 
-The slice of slice-final-4 was built against bank-final-5's views. The bank's own checks were not run again on this database, whose cells differ from bank-final-5's only in the two buffers' flavor.
+The slice of slice-final-4 was built against bank-final-5's views.
+
+The bank's own checks on this database (``make -k signoff-floorplan-acl_bank signoff-targets-acl_bank signoff-scan-acl_bank signoff-four_state-acl_bank``) all pass, with bank-final-5's figures: utilization 53.91% of the core (54% +- 1), SLVT 0.72% of cells, hold buffers 3.19% of cell area, SRAM clock branch x up to 167.1 ps at FF (0 of 3,960 pairs above 200 ps), scan shift through 8 chains with 0 mismatches, and the four-state run with 0 unknown.
 
 At the shift workload (``-D workload=shift --only power,ir``) the drop is 0.108% (VDD) and 0.101% (VSS) at 20.31 mW, as in bank-final-5.

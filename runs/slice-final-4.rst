@@ -33,7 +33,7 @@ Stage times at 8 threads: grid 21 minutes (most of it in the supply check), plac
 Sign-off
 --------
 
-``signoff run signoff/acl_slice.toml -j 8 --record``, the whole run with routing and DRC, was started on the final database. After 65 minutes, with LVS passed (7 of 7 items), the DRC deck through 608 of its 1,186 windows and the routing check in its fifth strip, the kernel's out-of-memory killer stopped it (its Python process held 12.4 GB while a clean-clone CI run, the rebuilt bank's sign-off and this slice's shift-workload drop ran beside it). It wrote no report and recorded nothing, so routing and DRC are not judged on this database. The routing check's second strip had already reported two markers on M3, which sign-off would have failed::
+``signoff run signoff/acl_slice.toml -j 8 --record``, the whole run with routing and DRC, was started on the final database. After 65 minutes, with LVS passed (7 of 7 items), the DRC deck through 608 of its 1,186 windows and the routing check in its fifth strip, the kernel's out-of-memory killer stopped it (its Python process held 12.4 GB while a clean-clone CI run, the rebuilt bank's sign-off and this slice's shift-workload drop ran beside it). It wrote no report and recorded nothing, so routing and DRC are not judged on this database. The routing check's second strip had already reported two markers on M3::
 
     violation type: Min Width
             srcs: net:bank_output_net_8747
@@ -43,6 +43,8 @@ Sign-off
             bbox = (110.1780, 20.9930) - (110.1960, 20.9930) on Layer M3
 
 Both nets are outputs of a bank that the route stage buffers at the pin, and the router's own final check on this database had reported none. The strips of that run took one to two minutes each once started, but waited behind the DRC windows for the run's job slots.
+
+A later run of the routing check alone on this database (``signoff run signoff/acl_slice.toml --only routing -j 4`` with its own ``--out``) showed that these markers are not a verdict: the check reads every strip with 17 um tiles and reads again, with 21.3 um tiles, each strip that gave markers, and that second reading of the strip above gave none. In the first reading four strips gave markers (2, 1, 15 and 4, on M2 and M3), and the second readings of the first six strips gave none. That run was stopped in its seventh second reading, so it gave no verdict either, and routing stays not judged on slice-final-4.
 
 A second run, ``signoff run signoff/acl_slice.toml -j 8 --record --only`` with every check but routing, DRC and LVS, gave the recorded figures (about 45 minutes)::
 
