@@ -86,6 +86,9 @@ proc flavor_step {master step} {
 # a path's points run from its clock source through the launching register to the endpoint; the
 # walk back from the endpoint stops at the launching register, a macro or a port, so that no clock
 # tree cell is touched
+# a hold miss may also take a slower launching flop, tried last: on the slice a scan path between
+# two clock branches 108 ps apart stayed at -1.1 ps at FF behind three hold buffers already at the
+# slowest flavor (slice-final-5), and the flop's own setup floor is checked as for any swap
 proc path_start {cell} {
   set master [[sta::sta_to_db_inst $cell] getMaster]
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|DHL|ASYNC)} [$master getName]]}]
@@ -119,6 +122,9 @@ proc swap_round {kind margin} {
       }
       set cell [get_cells -of_objects $pin]
       if {[path_start $cell]} {
+        if {$kind eq "hold" && [regexp {^(DFF|SDF)} [get_property $cell ref_name]] && [swappable $cell]} {
+          lappend cells [list $cell $pin]
+        }
         break
       }
       if {[swappable $cell]} {
