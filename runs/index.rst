@@ -178,7 +178,7 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 0 (sign-off)
      - +0.1 at FF (func); -4.5 at FF (shift and capture, input port paths)
      - 0
-     - 0 router markers at the route stage; 2 M3 markers in the routing check's second strip; DRC not judged
+     - 0 router markers at the route stage; routing check and DRC not judged (the routing check's first reading of a strip gave 2 M3 markers, and its second reading of that strip none)
      - 13,003 (banks as macros)
      - 36.98% of the core (sign-off's placement figure)
      - `slice-final-4.rst`
@@ -193,3 +193,14 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 24,139
      - 53.91%
      - `bank-final-6.rst`
+   * - slice-final-5
+     - acl_slice
+     - GDS, ECO stage, a whole sign-off run
+     - +3.3 in func (sign-off); +5.0 across the boundary in flat timing
+     - 0 (sign-off)
+     - +0.1 at FF (func); -3.4 at FF (shift and capture, input port paths)
+     - 0
+     - 1 router marker at the route stage; routing check and DRC clean in sign-off
+     - 13,007 (banks as macros)
+     - 36.98% of the core (sign-off's placement figure)
+     - `slice-final-5.rst`
