@@ -70,6 +70,11 @@ hold buffers                  5.58%           5.60%
 SRAM clock branch x (FF)      228.3 ps        228.3 ps
 ============================= =============== ===============
 
+Hand-off
+--------
+
+``make handoff RUN_acl_bank=bank-final-6 RUN_acl_slice=slice-final-5`` at commit 913a339 wrote 154 files of both levels under ``build/handoff`` with their manifest, from these databases and their sign-off runs.
+
 The project's own checks
 ------------------------
 
