@@ -117,7 +117,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 # ECO on the routed database: extraction in a session of its own, then threshold-voltage swaps
 # for the misses that extraction shows, then the level's own repairs where it has a script for them
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb $(BLOCK_TIMING) $(SDC_SOURCES) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) flow/views.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/5_route.odb $(BLOCK_TIMING) $(SDC_SOURCES) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco*.tcl) flow/views.tcl flow/common.tcl flow/report.tcl,$(TOOLS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call run,5_eco,$(OPENROAD) flow/eco.tcl)

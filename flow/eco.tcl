@@ -36,7 +36,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 read_constraints
-file delete -force $spef
 
 # worst slacks come from the paths themselves, since the timer's own worst slack read -638 ps
 # after a few swaps on a bank whose worst path read +20 ps
@@ -234,6 +233,7 @@ set level_eco [file join $flow_dir $level eco.tcl]
 if {[file exists $level_eco]} {
   source $level_eco
 }
+file delete -force $spef
 
 set setup_after [worst setup]
 set hold_after [worst hold]

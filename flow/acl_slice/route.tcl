@@ -11,6 +11,55 @@ proc sta_pin {iterm} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# keep-out along the die's edges
+# The router took a net round the notch's corner on the M3 track 27 nm inside the notch's inner
+# edge and left the via's M2 landing 13 nm from it, a spacing miss against the die's edge that it
+# could not mend in its seven passes (slice-final-5, at (507.587, 388.440), the one violation that
+# the route stage and sign-off's routing check reported). M2 and M3 are therefore obstructed in a
+# strip of 0.2 um inside each edge of the L. The strip lies in the two-row margin, outside the
+# rows, and leaves M4 and M5 free, which the key, result and scan pins use.
+set edge_keep_out 0.2
+set outline [[$block getDieAreaPolygon] getPoints]
+set points {}
+for {set index 0} {$index < [$outline size]} {incr index} {
+  set point [$outline get $index]
+  lappend points [list [$point getX] [$point getY]]
+}
+if {[lindex $points 0] eq [lindex $points end]} {
+  set points [lrange $points 0 end-1]
+}
+# the interior lies to the left of each edge of a counter-clockwise outline
+set twice_area 0
+foreach p $points q [concat [lrange $points 1 end] [list [lindex $points 0]]] {
+  set twice_area [expr {$twice_area + [lindex $p 0] * [lindex $q 1] - [lindex $q 0] * [lindex $p 1]}]
+}
+set inward [expr {$twice_area > 0 ? 1 : -1}]
+set depth [expr {round($edge_keep_out * $dbu)}]
+set keep_outs 0
+foreach p $points q [concat [lrange $points 1 end] [list [lindex $points 0]]] {
+  lassign $p x0 y0
+  lassign $q x1 y1
+  if {$y0 == $y1} {
+    # horizontal edge: the interior is above it when it runs in +x
+    set side [expr {($x1 > $x0 ? 1 : -1) * $inward}]
+    set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y0 + $side * $depth)}] \
+      [expr {max($x0, $x1)}] [expr {max($y0, $y0 + $side * $depth)}]]
+  } elseif {$x0 == $x1} {
+    # vertical edge: the interior is to the left of it when it runs in +y
+    set side [expr {($y1 > $y0 ? -1 : 1) * $inward}]
+    set box [list [expr {min($x0, $x0 + $side * $depth)}] [expr {min($y0, $y1)}] \
+      [expr {max($x0, $x0 + $side * $depth)}] [expr {max($y0, $y1)}]]
+  } else {
+    utl::error FLW 117 "die edge from ($x0, $y0) to ($x1, $y1) is not axis-parallel"
+  }
+  foreach layer {M2 M3} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    incr keep_outs
+  }
+}
+utl::info FLW 118 [format "%d die edges, %d routing keep-outs of %.1f um on M2 and M3" \
+  [llength $points] $keep_outs $edge_keep_out]
 set output_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acl_bank"} {
@@ -223,10 +272,13 @@ read_constraints
 # into u_merge.gen_capture[0].captured_index_q[4]/SI +2.0 ps in func and -4.5 ps in shift,
 # key_data[21] into u_ingress.word_q[21]/D +2.6 and -3.9 ps; the top's internal paths read the
 # same in every mode); the repairs here see func alone, so the top's registers that capture a key
-# or scan input take 8 ps more hold uncertainty at their clock pins, which stays set through this
+# or scan input take more hold uncertainty at their clock pins, which stays set through this
 # stage's later hold passes (a pin's uncertainty replaces the clock's 8 ps, and a constraints read
 # leaves it); their internal paths take the margin as well
-set port_hold_extra 8.0
+# with 8 ps more, these paths still missed by up to -3.4 ps in shift and capture after extraction
+# (slice-final-5, key_data[18] into u_ingress.word_q[18]/D), so the extra is 16 ps: the 8 that
+# fell short, 3.4 for the miss and about 4.6 ps to spare against the estimates' spread
+set port_hold_extra 16.0
 set port_clock_pins {}
 foreach path [find_timing_paths -from [get_ports {key_* scan_in*}] -path_delay min \
     -group_path_count 100000 -endpoint_path_count 1] {
