@@ -1,7 +1,7 @@
 Interface
 =========
 
-The slice ``acl_slice`` takes beats on a 128-bit key bus and returns result beats on a 64-bit result bus. Search beats are classified against the rules of four rule banks (``acl_bank``, instances ``u_bank0`` to ``u_bank3``). Configuration beats on the same bus write and read every table. This document gives everything that is seen at the ports and in the tables.
+The slice ``acl_slice`` takes beats on a 128-bit key bus and returns result beats on a 64-bit result bus. Search beats are classified against the rules of four rule banks (``acl_bank``, instances ``u_bank0`` to ``u_bank3``). Configuration beats on the same bus write and read every table.
 
 Slice ports
 -----------
@@ -18,7 +18,7 @@ result_read     out       1       result beat answers a table read
 result_hit      out       1       search matched a rule
 result_rule     out       10      number of the matching rule
 result_data     out       64      action of the matching rule, or read data
-test_mode       in        1       selects the test clocks; changed only while clk is stopped
+test_mode       in        1       selects the test clocks (changed only while clk is stopped)
 scan_en         in        1       scan shift enable, sampled on the top's shift phase
 scan_in         in        36      scan chain inputs
 scan_out        out       36      scan chain outputs
@@ -148,7 +148,7 @@ Latency and order
 
 Every accepted search or read returns exactly one result beat, in beat order, L = 33 cycles after it. A beat sampled at rising edge n gives a result beat that is driven from just after rising edge n + 33 until rising edge n + 34, so the receiver samples it at edge n + 34.
 
-Each table is accessed when the beat's slot reaches that table, so a search or read sees every write accepted before it and none accepted after it. No other ordering rule exists, and no two accesses can meet on one entry in one cycle.
+Because each table is accessed when the beat's slot reaches it, a search or read sees every write accepted before it and none accepted after it. No other ordering rule exists, and no two accesses can meet on one entry in one cycle.
 
 ========================================= =========================
 Event                                     Rising edge
@@ -167,7 +167,7 @@ Every accepted beat must come at least two cycles after the previous accepted be
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer, and the synchronized reset is then registered once more near each group of registers that it resets, so that no reset net has to cross the die in one cycle. The slice has one functional clock domain, so this reset covers the whole slice. Let a be the first rising edge at which ``rst_n`` is sampled low. The top's registers are reset at every edge from a + 3. The banks' registers are reset from a + 4, one edge later, because each bank registers its reset port once more at its head. Let j be the first rising edge at which ``rst_n`` is sampled high again. Beats sampled at edges a + 3 to j + 2 are discarded without being counted, and the beat sampled at edge j + 3 is judged as usual.
+``rst_n`` passes a two-flop synchronizer, and the synchronized reset is then registered once more near each group of registers that it resets, so that no reset net has to cross the die in one cycle. Because the slice has one functional clock domain, this reset covers the whole slice. Let a be the first rising edge at which ``rst_n`` is sampled low. The top's registers are reset at every edge from a + 3. The banks' registers are reset from a + 4, one edge later, because each bank registers its reset port once more at its head. Let j be the first rising edge at which ``rst_n`` is sampled high again. Beats sampled at edges a + 3 to j + 2 are discarded without being counted, and the beat sampled at edge j + 3 is judged as usual.
 
 ``rst_n`` must stay low for at least 8 rising edges of ``clk``. In that time the begin-value write queues are drained into every copy.
 
@@ -186,9 +186,9 @@ shift            1          1        test_clk, 1.0 ns
 capture          1          0        test_clk, 1.0 ns
 ================ ========== ======== ============================================================
 
-In the test modes a ring of five flops divides the test clock by five into five phases of 5.0 ns. The top shifts on ``shift_top``, and bank k shifts on ``shift_bank<k>``, k + 1 ns after ``shift_top``. Each phase is high for 1 ns. The ring is held clear while ``test_mode`` is low, which needs at least one rising edge of ``clk`` in functional mode after power-up. ``shift_top`` first rises at the first rising edge of ``clk`` after ``test_mode`` rises, and bank k's phase first rises at edge k + 2. ``scan_phase`` carries ``shift_top`` as it leaves the ring, high for one period of the test clock from each rising edge of ``shift_top``, and is low in functional mode; it is data on the test clock, launched at the ring flops' mean clock arrival and due 150 ps before the next edge, and tells the scan controller which edge of the test clock is the top's. Scan inputs, ``scan_en`` and ``key_*`` are timed against ``shift_top`` at the mean clock arrival of the top's registers in the test modes, as ``result_*`` and ``scan_out`` are, in the same way as the functional ports are against ``clk``.
+In the test modes a ring of five flops divides the test clock by five into five phases of 5.0 ns. The top shifts on ``shift_top``, and bank k shifts on ``shift_bank<k>``, k + 1 ns after ``shift_top``. Each phase is high for 1 ns. The ring is held clear while ``test_mode`` is low, which needs at least one rising edge of ``clk`` in functional mode after power-up. ``shift_top`` first rises at the first rising edge of ``clk`` after ``test_mode`` rises, and bank k's phase first rises at edge k + 2. ``scan_phase`` carries ``shift_top`` as it leaves the ring. It is high for one period of the test clock from each rising edge of ``shift_top`` and low in functional mode. It is data on the test clock, launched at the ring flops' mean clock arrival and due 150 ps before the next edge, and marks the top's edge for the scan controller. Scan inputs, ``scan_en`` and ``key_*`` are timed against ``shift_top`` at the mean clock arrival of the top's registers in the test modes, as ``result_*`` and ``scan_out`` are, in the same way as the functional ports are against ``clk``.
 
-``key_valid`` must be low in the test modes, and the result outputs are undefined there. The SRAMs keep their contents through the shift itself, because their enables are held low while the sampled scan enable is high. The edges after a scan test, before a reset takes hold, run from scan data and may write any table, so software resets the slice and rewrites every table after a scan test. ``scan_en`` must be low while ``test_mode`` changes, so the first edge of each domain after ``test_mode`` rises captures. ``scan_en`` is sampled at each rising edge of ``shift_top``. ``rst_n`` is held high in the test modes, and the synchronizer flops take their state from the scan patterns. A change sampled at top edge T takes effect in the top from its next edge (T + 5 ns) and in bank k from its edge at T + k + 6 ns, so every domain makes the same number of shift cycles. While the sampled scan enable is high, every SRAM's chip enable and write enable are held low.
+``key_valid`` must be low in the test modes, and the result outputs are undefined there. The SRAMs keep their contents through the shift itself, because their enables are held low while the sampled scan enable is high. The edges after a scan test, before a reset takes hold, run from scan data and may write any table. Software therefore resets the slice and rewrites all tables after a scan test. ``scan_en`` must be low while ``test_mode`` changes, so the first edge of each domain after ``test_mode`` rises captures. ``scan_en`` is sampled at each rising edge of ``shift_top``. ``rst_n`` is held high in the test modes, and the synchronizer flops take their state from the scan patterns. A change sampled at top edge T takes effect in the top from its next edge (T + 5 ns) and in bank k from its edge at T + k + 6 ns, so all domains make the same number of shift cycles. While the sampled scan enable is high, the chip enable and write enable of all SRAMs are held low.
 
 ======================= ====================================
 Scan port bits          Chains

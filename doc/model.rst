@@ -1,7 +1,7 @@
 Reference model
 ===============
 
-``model/acl_model.py`` models ``acl_slice`` at the beat level with exact clock edges. It is stepped once for each rising edge of ``clk`` with the inputs sampled at that edge, and returns the result beat that the slice drives after the edge. It follows the interface document in every rule that is visible at the ports: the discard rules and the counter, the two-flop reset synchronizer and the registered bank reset, the edge at which each table is accessed, and the fixed latency of 33 cycles.
+``model/acl_model.py`` models ``acl_slice`` at the beat level, edge by edge. It is stepped once for each rising edge of ``clk`` with the inputs sampled at that edge, and returns the result beat that the slice drives after the edge. It follows the interface document in every rule that is visible at the ports: the discard rules and the counter, the two-flop reset synchronizer and the registered bank reset, the edge at which each table is accessed, and the fixed latency of 33 cycles.
 
 Use
 ---

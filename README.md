@@ -27,7 +27,7 @@ Figures name the run that made them (see `runs/index.rst`), and SRAM timing, pow
 | Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | bank-final-6, slice-final-5, project script |
 | Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | bank-final-6, slice-final-5, project script |
 | Bank cells | about 21,000 | 17,088 synthesized, 24,139 final | bank-final-6 |
-| Mutants, all modules / control | 85% of 30 / 70% of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
 | Slice setup, every mode, SS | not negative | +3.3 ps (at an SRAM pin, estimate) | slice-final-5, sign-off |
 | Slice hold, func, FF | not negative | +0.1 ps | slice-final-5, sign-off |
