@@ -200,7 +200,18 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 0 (sign-off)
      - +0.1 at FF (func); -3.4 at FF (shift and capture, input port paths)
      - 0
-     - 1 router marker at the route stage; routing check and DRC clean in sign-off
+     - 1 router marker at the route stage, which the routing check also reports; DRC clean in sign-off
      - 13,007 (banks as macros)
      - 36.98% of the core (sign-off's placement figure)
      - `slice-final-5.rst`
+   * - slice-final-6
+     - acl_slice
+     - GDS, ECO stage with the test modes, a whole sign-off run
+     - +4.8 in func, -21.2 in shift and capture (sign-off); +7.4 and -24.1 across the boundary in flat timing
+     - -0.023 in shift and capture (sign-off)
+     - +3.1 (func); -1.6 at FF (shift and capture, one input port path)
+     - 0
+     - 0 router markers, routing check and DRC clean in sign-off
+     - 13,087 (banks as macros)
+     - 36.98% of the core (sign-off's placement figure)
+     - `slice-final-6.rst`

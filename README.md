@@ -4,11 +4,11 @@ An SRAM-based ingress ACL classifier slice in ASAP7 at 1.0625 GHz (941 ps). The 
 
 ![routed slice](runs/acl_slice_final.png)
 
-The routed slice of slice-final-5 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop in `runs/acl_slice_drop.png`.
+The routed slice of slice-final-6 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop in `runs/acl_slice_drop.png`.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`), and SRAM timing, power and the drop that follows from it rest on typical-only views, so they are estimates. `make check` passed 7 of 7 through `.ci/run` on clean clones of 6ce19bb (449 s) and 913a339 (359 s) with an empty HOME. `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files). The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, and unchanged by every later commit), which gave SIGNOFF PASS. The slice's come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on the database built with the scripts of 86a15e3 against bank-final-6's views (run slice-final-5). `runs/signoff.csv` holds the recorded figures of both levels.
+Figures name the run that made them (see `runs/index.rst`), and SRAM timing, power and the drop that follows from it rest on typical-only views, so they are estimates. `make check` passed 7 of 7 through `.ci/run` on clean clones of 6ce19bb (449 s) and 913a339 (359 s) with an empty HOME. `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files). The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, and unchanged by every later commit), which gave SIGNOFF PASS. The slice's come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on the database built with the scripts of c9971e1 against bank-final-6's views (run slice-final-6). The hand-off views are still those of slice-final-5. `runs/signoff.csv` holds the recorded figures of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,36 +21,37 @@ Figures name the run that made them (see `runs/index.rst`), and SRAM timing, pow
 | Bank DRC, LVS, equivalence, routing | clean | clean | bank-final-6, sign-off |
 | Bank static drop, functional / shift workload | 0.6% | 0.318% / 0.108% | bank-final-6, sign-off |
 | Bank utilization | 54% | 53.91% (54 +- 1) | bank-final-6, project script |
-| Hold buffers | under 10% of cell area | 3.19% (bank), 5.60% (slice) | bank-final-6, slice-final-5, project script |
-| SLVT share | at most 32% of cells | 0.72% (bank), 4.57% (slice) | bank-final-6, slice-final-5, project script |
-| SRAM clock branch x at FF | at most 200 ps | 167.1 ps (bank); 228.3 ps on 168 of 1,640 pairs (slice, missed) | bank-final-6, slice-final-5, project script |
-| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | bank-final-6, slice-final-5, project script |
-| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | bank-final-6, slice-final-5, project script |
+| Hold buffers | under 10% of cell area | 3.19% (bank), 5.89% (slice) | bank-final-6, slice-final-6, project script |
+| SLVT share | at most 32% of cells | 0.72% (bank), 4.55% (slice) | bank-final-6, slice-final-6, project script |
+| SRAM clock branch x at FF | at most 200 ps | 167.1 ps (bank); 228.3 ps on 168 of 1,640 pairs (slice, missed) | bank-final-6, slice-final-6, project script |
+| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | bank-final-6, slice-final-6, project script |
+| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | bank-final-6, slice-final-6, project script |
 | Bank cells | about 21,000 | 17,088 synthesized, 24,139 final | bank-final-6 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice setup, every mode, SS | not negative | +3.3 ps (at an SRAM pin, estimate) | slice-final-5, sign-off |
-| Slice hold, func, FF | not negative | +0.1 ps | slice-final-5, sign-off |
-| Slice hold, shift and capture | not negative | met at SS and TT; -3.4 ps at FF on 14 input port paths (missed) | slice-final-5, sign-off |
-| Slice slew, clock slew | 0.32 ns, 60 ps at TT | met (0.304 ns worst) | slice-final-5, sign-off |
-| Slice DRC, LVS | clean | clean | slice-final-5, sign-off |
-| Slice routing check | clean | one M2 spacing marker at the notch's inner edge, beside the key pins (missed) | slice-final-5, sign-off |
-| Slice static drop, functional / shift workload | 1.8% | 0.90% / 0.28% | slice-final-5, sign-off |
-| Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 11.1 um | slice-final-5, project script |
-| Wiring over banks | vertical M7 only | none besides 756 shapes of pin access | slice-final-5, project script |
-| Flat timing, both netlists with their SPEFs | not negative | func met at both corners (+5.0 ps of setup across the boundary); shift and capture met at SS, -3.8 ps at FF on the top's input port paths (missed) | slice-final-5, project script |
-| Drop of both levels at 1.25 times workload power | 3% | 1.52% (functional), 0.49% (shift) | slice-final-5, bank-final-6, project script |
+| Slice setup, func, SS | not negative | +4.8 ps (at an SRAM pin, estimate) | slice-final-6, sign-off |
+| Slice setup, shift and capture, SS | not negative | -21.2 ps on 2 paths from the top into `u_bank0` (missed) | slice-final-6, sign-off |
+| Slice hold, func, FF | not negative | +3.1 ps | slice-final-6, sign-off |
+| Slice hold, shift and capture | not negative | met at SS and TT; -1.6 ps at FF on 1 input port path, `scan_in[33]` (missed) | slice-final-6, sign-off |
+| Slice slew, clock slew | 0.32 ns, 60 ps at TT | clock slew met; 0.371 ns at SS on one pin, the top's clock mux input from the shift ring (missed) | slice-final-6, sign-off |
+| Slice DRC, LVS | clean | clean | slice-final-6, sign-off |
+| Slice routing check | clean | clean (0 router violations) | slice-final-6, sign-off |
+| Slice static drop, functional / shift workload | 1.8% | 0.90% / 0.28% | slice-final-6, sign-off |
+| Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 11.1 um | slice-final-6, project script |
+| Wiring over banks | vertical M7 only | none besides 756 shapes of pin access | slice-final-6, project script |
+| Flat timing, both netlists with their SPEFs | not negative | func met at both corners (+7.4 ps of setup across the boundary); shift and capture -24.1 ps of setup at SS across the boundary and -2.1 ps of hold at FF (missed) | slice-final-6, project script |
+| Drop of both levels at 1.25 times workload power | 3% | 1.52% (functional), 0.49% (shift) | slice-final-6, bank-final-6, project script |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off in bank-final-6. The slice's whole sign-off run reached its end in slice-final-5 and gave SIGNOFF FAIL, with 26 checks passed, DRC and LVS among them, routing failed on one marker, the electrical check failed only on its pending row, which had nothing left under it and is removed, and slack open. The flow has an ECO stage on the routed database (`flow/eco.tcl`). It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, which keeps every cell's outline, pins and wires. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
+Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off in bank-final-6. The slice's whole sign-off run in slice-final-6 gave SIGNOFF FAIL with 26 checks passed, DRC, LVS and the layout's routing among them. The routing check failed only on its pending row, which had nothing left under it and is removed, the electrical check failed on one slew, and slack is open. The flow has an ECO stage on the routed database (`flow/eco.tcl`). It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, which keeps every cell's outline, pins and wires. On the slice it also times shift and capture at SS and FF, each in a separate run, and swaps for their hold misses too. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
 
 Open:
-- Slice routing: one M2 spacing marker at (507.59, 388.44) between a key input's net and the die's edge at the notch, which the detailed router left after its seventh pass.
-- Slice hold in shift and capture at FF: -3.4 ps on 14 input port paths (key and scan inputs), which read 6.4 ps better in func. The route stage's added hold uncertainty at the capturing registers did not carry through extraction, and the ECO stage times func alone.
+- The top's phase net in the test modes. The net from the shift ring's clock buffer to the top's clock mux (`scan_phase`) was routed 131 um on M2 in slice-final-6. It reaches the mux with 0.371 ns of slew at SS against 0.32, in every mode, and it makes the top's clock late in shift and capture, where two paths from the top into `u_bank0` miss setup by -21.2 ps at SS. The tree step balances the banks' phases to the top's on placement estimates, and the net is routed and estimated as a signal.
+- Slice hold in shift and capture at FF: -1.6 ps on one input port path (`scan_in[33]`), whose four buffers are already the slowest flavor, so the ECO's swaps cannot mend it. A delay buffer there needs a detailed route of the slice in the ECO stage, which was tried on a copy of the routed database and stopped for memory (the route stage's first pass takes 14 minutes and 30 GB at 8 threads).
 - SRAM clock branches on the slice: x reaches 228.3 ps at FF on 168 of 1,640 pairs against 200 ps, worst at the last DPORT encoder SRAM, whose clock comes from another branch. Every SRAM pin meets setup and hold in sign-off (estimate, on the typical-only SRAM views).
-- A hold ECO with delay buffers was tried outside the flow on a copy of slice-final-4. The detailed router's first pass visits every tile of the die (35 to 40 minutes at 4 threads, 29.5 GB), and the ECO stage still only swaps flavors.
-- Release 1.0 is not made (see Releases).
+- Flat timing fails in shift and capture on the same paths (-24.1 ps of setup at SS, -2.1 ps of hold at FF), and passes in func.
+- The hand-off views are those of slice-final-5, and release 1.0 is not made (see Releases).
 
 ## Releases
 
