@@ -668,12 +668,73 @@ proc phase_buffer_location {mux} {
   return $location
 }
 
+# the top's phase net runs from its ring buffer to the top's mux at the clock port and on to the
+# port scan_phase beside it; routed as a signal it took 131 um of M2 with 34.9 fF at FF, and gave
+# 0.371 ns of slew at SS at the mux (slice-final-6) against 0.32, since no repair sees the net; so a
+# repeater stands halfway along a net of over 100 um, as on the banks' phase nets, and drives the mux
+# and the port (the ring buffer is dont_touch, so the nets are joined by hand)
+proc top_phase_repeater {mux} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$mux findITerm B1] getNet]
+  set source [net_driver_any $net]
+  set ring_buffer [$source getInst]
+  if {![string match *u_clock_buffer_top* [$ring_buffer getName]]} {
+    utl::error FLW 132 "the top's phase net [$net getName] is driven by [$ring_buffer getName]"
+  }
+  set from [$ring_buffer getLocation]
+  set to [$mux getLocation]
+  set length [expr {double(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]
+  if {$length <= 100.0} {
+    utl::info FLW 133 [format "the top's phase net spans %.1f um and takes no repeater" $length]
+    return
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4$::primary_suffix] clock_phase_top]
+  set feed [odb::dbNet_create $block clock_phase_top_net]
+  set touch [$ring_buffer isDoNotTouch]
+  $ring_buffer setDoNotTouch 0
+  $source disconnect
+  $source connect $feed
+  $ring_buffer setDoNotTouch $touch
+  [$repeater findITerm A] connect $feed
+  [$repeater findITerm Y] connect $net
+  $repeater setLocation [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+  $repeater setPlacementStatus PLACED
+  utl::info FLW 133 [format "the top's phase net spans %.1f um and takes a repeater halfway" $length]
+}
+
+# phase nets as clock nets
+# the phase nets from the ring buffers to the muxes carry the test-mode clocks, so they are routed
+# on the clock layers (M4 and up) and estimated at global route as the clock nets are; a scratch
+# global route of slice-final-6's tree database with the top's phase net so marked put its long run
+# on M4 in place of M2
+proc phase_net_types {muxes} {
+  set count 0
+  foreach mux $muxes {
+    set net [[$mux findITerm B1] getNet]
+    for {set depth 0} {$depth < 100} {incr depth} {
+      $net setSigType CLOCK
+      incr count
+      set driver [[net_driver_any $net] getInst]
+      if {[string match *u_clock_buffer_* [$driver getName]]} {
+        break
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        utl::error FLW 134 "phase net [$net getName] is driven by [$driver getName], not a buffer"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  utl::info FLW 135 "$count phase nets marked as clock nets"
+}
+
 proc slice_phases {} {
   uplevel #0 {
     set phase_muxes {}
     foreach domain {top bank0 bank1 bank2 bank3} {
       lappend phase_muxes [$block findInst u_clock_mux_$domain.u_select]
     }
+    top_phase_repeater [lindex $phase_muxes 0]
     set excess [phase_excess $phase_muxes]
     utl::info FLW 82 [format "phase after clk at the muxes before balance: %s ps" \
       [join [lmap value $excess {format %.1f $value}] ", "]]
@@ -718,5 +779,6 @@ proc slice_phases {} {
     }
     utl::info FLW 84 [format "phase after clk at the muxes after %d buffers: %s ps" $phase_count \
       [join [lmap value $excess {format %.1f $value}] ", "]]
+    phase_net_types $phase_muxes
   }
 }
