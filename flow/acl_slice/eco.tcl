@@ -138,3 +138,6 @@ close $report
 foreach line $mode_lines {
   utl::info FLW 116 $line
 }
+
+# hold buffers where the swaps leave a miss
+source [file join $flow_dir $level eco_buffers.tcl]

@@ -1,0 +1,149 @@
+# Hold buffers on the routed slice, sourced by the slice's ECO hook after its test-mode swaps.
+#
+# A hold miss that the swaps leave stands behind cells already at the slowest flavor: on
+# slice-final-6, scan_in[33] into u_merge.gen_capture[3].captured_data_q[20]/SI read -1.6 ps at FF
+# in shift and capture behind four RVT buffers. Each endpoint that still reads under 0 ps in func
+# or in a test mode at either corner takes one RVT BUFx2 beside its pin, where the endpoint's setup
+# slack in func allows it. The other cells are locked while the new ones are legalized, the nets
+# whose pins changed lose their wires, and the global and detailed routers route them again with
+# the route stage's settings. The database is then extracted again in a session of its own, and
+# the design is timed in func and in the test modes on that extraction for the report.
+# The router then takes the whole die again: on a copy of slice-final-6's routed database, one
+# buffer took 65 minutes of detailed routing at 4 threads (30 GB) and ended with no violation, and
+# shift and capture hold then read over 0 ps at both corners (func setup +4.6 ps, hold +3.0 ps).
+set buffer_cell BUFx2_ASAP7_75t_R
+set buffer_setup_floor 20.0
+
+proc mode_misses {results} {
+  set names {}
+  dict for {endpoint entries} $results {
+    foreach entry $entries {
+      if {[lindex $entry 2] < 0.0} {
+        dict set names $endpoint 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+set buffer_endpoints [mode_misses $mode_after]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  lappend buffer_endpoints [get_full_name [get_property $path endpoint]]
+}
+set buffer_endpoints [lsort -unique $buffer_endpoints]
+set buffer_lines {}
+
+if {[llength $buffer_endpoints] == 0} {
+  lappend buffer_lines "hold buffers: none needed, no endpoint under 0 ps in any mode"
+} else {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  set congestion_report $build_dir/reports/5_eco_congestion.rpt
+  global_route -start_incremental
+
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+  }
+  set touched_nets {}
+  set inserted 0
+  foreach name $buffer_endpoints {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || [sta::Pin_is_top_level_port $pin]} {
+      lappend buffer_lines "hold buffer: $name is a port or not found, left"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch]} {
+      lappend buffer_lines "hold buffer: $name is on a dont_touch net or cell, left"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $buffer_setup_floor} {
+      lappend buffer_lines [format "hold buffer: %s has %.1f ps of setup slack in func, left" $name $setup]
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set hold [get_property $pin slack_min]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name hold_eco_ -net_name hold_eco_net_
+    lappend touched_nets $net [$iterm getNet]
+    incr inserted
+    lappend buffer_lines [format "hold buffer: %s, func hold %.1f -> %.1f ps, setup %.1f -> %.1f ps (estimate on the new nets)" \
+      $name $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
+  }
+
+  if {$inserted > 0} {
+    # legalization moves only the new cells
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    foreach net [lsort -unique $touched_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $congestion_report
+
+    # the route stage's detailed routing, with its report of violations
+    set eco_drc_report $build_dir/reports/5_eco_drc.rpt
+    file delete -force $eco_drc_report
+    detailed_route -output_drc $eco_drc_report -droute_end_iter 7 -verbose 1
+    if {![file exists $eco_drc_report]} {
+      utl::error FLW 136 "the ECO's detailed routing wrote no report $eco_drc_report"
+    }
+    set file [open $eco_drc_report]
+    set eco_violations [regexp -all {violation type} [read $file]]
+    close $file
+    if {$eco_violations > 0} {
+      utl::warn FLW 137 "the ECO's detailed routing left $eco_violations violations, listed in $eco_drc_report"
+    }
+    lappend buffer_lines "hold buffers: $inserted inserted, $eco_violations router violations after the ECO's detailed routing"
+
+    # extraction of the buffered database, in a session of its own as above
+    write_db $build_dir/5_eco_buffered.odb
+    set env(VIEW_STAGE) 5_eco_buffered
+    file delete -force $spef
+    if {[catch {exec openroad -exit -no_init -threads $thread_count $flow_dir/views.tcl \
+        > $eco_dir/extraction_buffered.log 2>@1} message]} {
+      utl::error FLW 138 "extraction of the buffered database failed ($message), see $eco_dir/extraction_buffered.log"
+    }
+    file delete -force $build_dir/5_eco_buffered.odb
+    if {![file exists $spef]} {
+      utl::error FLW 139 "extraction of the buffered database wrote no $spef"
+    }
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    set mode_buffered [mode_hold buffered $hold_margin]
+    foreach mode $mode_modes {
+      foreach corner $mode_corners {
+        lassign [worst_mode_hold $mode_buffered $mode $corner] worst count
+        lappend buffer_lines [format "after the hold buffers, %s at %s: hold %s ps, %d endpoints under 0 ps" \
+          $mode $corner [expr {$worst eq "" ? "over $hold_margin" : [format %.1f $worst]}] $count]
+      }
+    }
+  }
+}
+
+set report [open $build_dir/reports/5_eco_modes.rpt a]
+puts $report [join $buffer_lines \n]
+close $report
+foreach line $buffer_lines {
+  utl::info FLW 140 $line
+}
