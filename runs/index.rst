@@ -215,3 +215,14 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 13,087 (banks as macros)
      - 36.98% of the core (sign-off's placement figure)
      - `slice-final-6.rst`
+   * - slice-final-7
+     - acl_slice
+     - GDS, ECO stage with phase balance and hold buffers; sign-off stopped after electrical and slack
+     - +3.5 in func (ECO's extraction); +30.8 into u_bank0 in shift and capture (ECO's timing at SS)
+     - 0 in func (ECO's extraction)
+     - +3.2 (func); over +3 in shift and capture (ECO's timing)
+     - 0
+     - 0 router violations; DRC and routing check not run to an end
+     - not read
+     - not read
+     - `slice-final-7.rst`
