@@ -4,11 +4,11 @@ An SRAM-based ingress ACL classifier slice in ASAP7 at 1.0625 GHz (941 ps). The 
 
 ![routed slice](runs/acl_slice_final.png)
 
-The routed slice of slice-final-6 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop in `runs/acl_slice_drop.png`.
+The routed slice of slice-final-7 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop in `runs/acl_slice_drop.png`.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`), and SRAM timing, power and the drop that follows from it rest on typical-only views, so they are estimates. `make check` passed 7 of 7 through `.ci/run` on clean clones of 913a339 (359 s) and 53a69df (343 s) with an empty HOME. `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files). The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, and unchanged by every later commit), which gave SIGNOFF PASS. The slice's come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on the database built with the scripts of c9971e1 against bank-final-6's views (run slice-final-6). The hand-off views are still those of slice-final-5. `runs/signoff.csv` holds the recorded figures of both levels.
+Figures name the run that made them (see `runs/index.rst`), and SRAM timing, power and the drop that follows from it rest on typical-only views, so they are estimates. `make check` passed 7 of 7 through `.ci/run` on clean clones of 913a339 (359 s) and 53a69df (343 s) with an empty HOME. `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files). The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, and unchanged by every later commit), which gave SIGNOFF PASS; the rebuild of both levels from an empty build folder at 3d00674 (run rebuild-1) gave the bank SIGNOFF PASS again with the same recorded figures. The slice's come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on the database built with the scripts of c9971e1 against bank-final-6's views (run slice-final-6), and, where the row names slice-final-7, from the ECO stage and the part of a sign-off run that ended on the database of 2fd8b91's scripts (electrical and slack passed every item, DRC, LVS and the routing check did not end). rebuild-1 reproduced slice-final-7's route and ECO figures line for line; no sign-off run has yet ended on it. The hand-off views are still those of slice-final-5. `runs/signoff.csv` holds the recorded figures of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,13 +29,13 @@ Figures name the run that made them (see `runs/index.rst`), and SRAM timing, pow
 | Bank cells | about 21,000 | 17,088 synthesized, 24,139 final | bank-final-6 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice setup, func, SS | not negative | +4.8 ps (at an SRAM pin, estimate) | slice-final-6, sign-off |
-| Slice setup, shift and capture, SS | not negative | -21.2 ps on 2 paths from the top into `u_bank0` (missed) | slice-final-6, sign-off |
-| Slice hold, func, FF | not negative | +3.1 ps | slice-final-6, sign-off |
-| Slice hold, shift and capture | not negative | met at SS and TT; -1.6 ps at FF on 1 input port path, `scan_in[33]` (missed) | slice-final-6, sign-off |
-| Slice slew, clock slew | 0.32 ns, 60 ps at TT | clock slew met; 0.371 ns at SS on one pin, the top's clock mux input from the shift ring (missed) | slice-final-6, sign-off |
-| Slice DRC, LVS | clean | clean | slice-final-6, sign-off |
-| Slice routing check | clean | clean (0 router violations) | slice-final-6, sign-off |
+| Slice setup, func, SS | not negative | +4.8 ps (at an SRAM pin, estimate) in sign-off; +3.5 ps on the ECO's extraction in slice-final-7, whose sign-off slack items all passed | slice-final-6, slice-final-7 |
+| Slice setup, shift and capture, SS | not negative | met in sign-off's slack items; +30.8 ps into `u_bank0` in the ECO's timing (from -21.2 ps in slice-final-6) | slice-final-7, sign-off (slack and electrical only) |
+| Slice hold, func, FF | not negative | +3.1 ps (slice-final-6); +3.2 ps on the ECO's extraction (slice-final-7) | slice-final-6, slice-final-7 |
+| Slice hold, shift and capture | not negative | met in sign-off's slack items; over +3 ps in the ECO's timing at SS and FF | slice-final-7, sign-off (slack and electrical only) |
+| Slice slew, clock slew | 0.32 ns, 60 ps at TT | met (electrical and clocks checks) | slice-final-7, sign-off (part) |
+| Slice DRC, LVS | clean | clean in slice-final-6; not run to an end on slice-final-7 | slice-final-6, sign-off |
+| Slice routing check | clean | clean in slice-final-6; 0 router violations in slice-final-7 and rebuild-1, the check not run to an end on them | slice-final-6, sign-off |
 | Slice static drop, functional / shift workload | 1.8% | 0.90% / 0.28% | slice-final-6, sign-off |
 | Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 11.1 um | slice-final-6, project script |
 | Wiring over banks | vertical M7 only | none besides 756 shapes of pin access | slice-final-6, project script |
@@ -44,13 +44,12 @@ Figures name the run that made them (see `runs/index.rst`), and SRAM timing, pow
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off in bank-final-6. The slice's whole sign-off run in slice-final-6 gave SIGNOFF FAIL with 26 checks passed, DRC, LVS and the layout's routing among them. The routing check failed only on its pending row, which had nothing left under it and is removed, the electrical check failed on one slew, and slack is open. The flow has an ECO stage on the routed database (`flow/eco.tcl`). It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, which keeps every cell's outline, pins and wires. On the slice it also times shift and capture at SS and FF, each in a separate run, and swaps for their hold misses too. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
+Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off in bank-final-6, and again, with the same recorded figures, after a rebuild from an empty build folder (rebuild-1). The slice's whole sign-off run in slice-final-6 gave SIGNOFF FAIL with 26 checks passed, DRC, LVS and the layout's routing among them; its slew and test-mode misses came from the top's phase net, which slice-final-7 buffers and routes as a clock, and the ECO stage now balances the banks' phases on extraction and inserts hold buffers with an incremental route. On slice-final-7 sign-off's electrical and slack checks passed every item (the run was stopped before DRC, LVS and the routing check ended, and the database was lost with the machine); rebuild-1 reproduced its route and ECO figures. The flow has an ECO stage on the routed database (`flow/eco.tcl`). It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, which keeps every cell's outline, pins and wires. On the slice it also times shift and capture at SS and FF, each in a separate run, and swaps for their hold misses too. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
 
 Open:
-- The top's phase net in the test modes. The net from the shift ring's clock buffer to the top's clock mux (`scan_phase`) was routed 131 um on M2 in slice-final-6. It reaches the mux with 0.371 ns of slew at SS against 0.32, in every mode, and it makes the top's clock late in shift and capture, where two paths from the top into `u_bank0` miss setup by -21.2 ps at SS. The tree step balances the banks' phases to the top's on placement estimates, and the net is routed and estimated as a signal.
-- Slice hold in shift and capture at FF: -1.6 ps on one input port path (`scan_in[33]`), whose four buffers are already the slowest flavor, so the ECO's swaps cannot mend it. A delay buffer there needs a detailed route of the slice in the ECO stage, which was tried on a copy of the routed database and stopped for memory (the route stage's first pass takes 14 minutes and 30 GB at 8 threads).
+- A whole sign-off run of the slice on the database of the current scripts (slice-final-7, rebuilt in rebuild-1): DRC, LVS and the routing check have not ended on it, so the slice is not signed off.
 - SRAM clock branches on the slice: x reaches 228.3 ps at FF on 168 of 1,640 pairs against 200 ps, worst at the last DPORT encoder SRAM, whose clock comes from another branch. Every SRAM pin meets setup and hold in sign-off (estimate, on the typical-only SRAM views).
-- Flat timing fails in shift and capture on the same paths (-24.1 ps of setup at SS, -2.1 ps of hold at FF), and passes in func.
+- Flat timing failed in shift and capture in slice-final-6 (-24.1 ps of setup at SS across the boundary, the paths of the top's phase net, and -2.1 ps of hold at FF), and passed in func; it has not been run on slice-final-7.
 - The hand-off views are those of slice-final-5, and release 1.0 is not made (see Releases).
 
 ## Releases
