@@ -8,7 +8,7 @@ The routed slice of slice-final-7 before fill, an L in a square of 761.4 um: the
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/index.rst`), and SRAM timing, power and the drop that follows from it rest on typical-only views, so they are estimates. `make check` passed 7 of 7 through `.ci/run` on clean clones of 913a339 (359 s) and 53a69df (343 s) with an empty HOME. `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files). The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, and unchanged by every later commit), which gave SIGNOFF PASS; the rebuild of both levels from an empty build folder at 3d00674 (run rebuild-1) gave the bank SIGNOFF PASS again with the same recorded figures. The slice's come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on the database built with the scripts of c9971e1 against bank-final-6's views (run slice-final-6), and, where the row names slice-final-7, from the ECO stage and the part of a sign-off run that ended on the database of 2fd8b91's scripts (electrical and slack passed every item, DRC, LVS and the routing check did not end). rebuild-1 reproduced slice-final-7's route and ECO figures line for line; no sign-off run has yet ended on it. The hand-off views are still those of slice-final-5. `runs/signoff.csv` holds the recorded figures of both levels.
+Figures name the run that made them (see `runs/index.rst`), and SRAM timing, power and the drop that follows from it rest on typical-only views, so they are estimates. `make check` passed 7 of 7 through `.ci/run` on clean clones of 913a339 (359 s), 53a69df (343 s) and c51a50d with an empty HOME. `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files). The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, and unchanged by every later commit), which gave SIGNOFF PASS; the rebuild of both levels from an empty build folder at 3d00674 (run rebuild-1) gave the bank SIGNOFF PASS again with the same recorded figures. The slice's come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on the database built with the scripts of c9971e1 against bank-final-6's views (run slice-final-6), and, where the row names slice-final-7, from the ECO stage and the part of a sign-off run that ended on the database of 2fd8b91's scripts (electrical and slack passed every item, DRC, LVS and the routing check did not end). rebuild-1 reproduced slice-final-7's route and ECO figures line for line; no sign-off run has yet ended on it. The hand-off views are still those of slice-final-5. `runs/signoff.csv` holds the recorded figures of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
