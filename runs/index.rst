@@ -228,7 +228,7 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - `slice-final-7.rst`
    * - rebuild-1
      - both
-     - bank: GDS, views and a whole sign-off run; slice: ECO stage, fill started, no sign-off run
+     - bank: GDS, views and a whole sign-off run; slice: GDS and views, no sign-off run
      - bank +18.1 (sign-off); slice +3.5 in func (ECO's extraction), as slice-final-7
      - bank 0 (sign-off); slice 0 in func (ECO's extraction)
      - bank +5.4 (sign-off); slice +3.2 (func), over +3 in shift and capture (ECO's timing)

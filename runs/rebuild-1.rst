@@ -29,3 +29,5 @@ Stage times at 8 threads: tree 203 s, routing 5815 s (32.5 GB), ECO 2461 s (32.1
     [INFO FLW-0104] endpoints left under the margins: setup 0 (3 ps), hold 0 (3 ps); pins within 5% of the slew limit: 3 before, 0 after
 
 The slice's sign-off run (about two hours with DRC and the routing check) was not started in this session, so the slice is not judged on this database.
+
+Fill with the GDS then took 958 s (14.7 GB), and the slice's views were written, so the rebuilt slice stands at its final database, ready for its sign-off run.
