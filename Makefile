@@ -241,8 +241,14 @@ FORCE:
 # runs whole on each level with the functional workload, and on its power and drop with the shift
 # workload, and the project's own scripts run on the final databases and netlists; each step
 # leaves NAME.pass, and the last line counts them
+# The slice's runs read the bank's run of the same workload (signoff/acl_slice.toml, report), so
+# each workload runs the bank first and then the slice; the two workloads run side by side, the
+# functional one with SIGNOFF_JOBS and the shift one with SIGNOFF_JOBS_BESIDE, which keeps the
+# machine's 15 cores busy without oversubscribing them. The slice's functional run is the longest
+# step by far (1 h 52 min at -j 12 in slice-final-6).
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS_BESIDE ?= 6
 SIGNOFF_COMMANDS := acl_bank acl_bank-shift acl_slice acl_slice-shift
 SIGNOFF_SCRIPTS := floorplan-acl_bank floorplan-acl_slice targets-acl_bank targets-acl_slice \
   scan-acl_bank scan-acl_slice four_state-acl_bank four_state-acl_slice \
@@ -258,7 +264,7 @@ layouts:
 
 signoff: layouts
 	@rm -rf $(OWN_DIR)
-	@$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_COMMANDS)); \
+	@$(MAKE) --no-print-directory -k -j 2 signoff-workload-func signoff-workload-shift; \
 	  $(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-,$(SIGNOFF_SCRIPTS)); \
 	  passed=$$(ls $(OWN_DIR)/*.pass 2>/dev/null | wc -l); \
 	  echo "signoff: $$passed passed, $$(( $(words $(SIGNOFF_STEPS)) - passed )) failed or open"; \
@@ -270,6 +276,14 @@ define signed
 	@{ $(2); } > $(OWN_DIR)/$(1).log 2>&1 && touch $(OWN_DIR)/$(1).pass && echo "signoff $(1): passed" \
 	  || { tail -n 5 $(OWN_DIR)/$(1).log; echo "signoff $(1): FAILED or OPEN, log in $(OWN_DIR)/$(1).log"; exit 1; }
 endef
+
+# each workload's runs, the bank's before the slice's, which still runs when the bank's fails
+.PHONY: signoff-workload-func signoff-workload-shift
+signoff-workload-func:
+	@$(MAKE) --no-print-directory -k signoff-acl_bank signoff-acl_slice
+
+signoff-workload-shift:
+	@$(MAKE) --no-print-directory -k SIGNOFF_JOBS=$(SIGNOFF_JOBS_BESIDE) signoff-acl_bank-shift signoff-acl_slice-shift
 
 # the command's own verdict: PASS passes, OPEN (every miss pending) and FAIL do not
 signoff-acl_bank:
