@@ -254,6 +254,6 @@ These items reach the chip:
 
 - The slice's hand-off views are those of slice-final-5, whose sign-off failed on one routing marker and on hold at 14 input port paths in shift and capture (up to -3.4 ps at FF). Later slice runs cleared both (slice-final-6 routed clean, and slice-final-7 holds every test-mode path by over 3 ps on the ECO stage's extraction), but no slice database of the current scripts has been through a whole sign-off run, so the slice is not signed off and its views are not renewed.
 - Flat timing (``flat-timing``) passed in func on slice-final-6 and missed in shift and capture across the bank boundary, by -24.1 ps of setup at SS and -2.1 ps of hold at FF. Those were the paths of the top's phase net, which slice-final-7 buffers and routes as a clock. It has not been run on a later database.
-- The SRAM clock branches of the slice reach x = 228.3 ps at FF (slice-final-4 to slice-final-6), inside the 250 ps budget of *Specification* (SRAM clock offset). The target script has not yet judged a database of the current scripts against that budget (``slice-sram-clock-branch``).
+- The SRAM clock branches of the slice reach x = 228.3 ps at FF, inside the 250 ps budget of *Specification* (SRAM clock offset); the target script passed on rebuild-2's ECO database (0 of 1,640 pairs over). Sign-off's setup and hold at the SRAM pins on a database of the current scripts are not yet judged by a whole run, and they rest on the typical-only SRAM views (estimates).
 
 Every SRAM figure is an estimate until the macros have corner views. The slice's abstract obstructs the notch and the key pins on its edges, and an abstract that obstructs only the L is not yet written.

@@ -52,6 +52,37 @@ The slice's flow went on from placement at 99b8058. Stage times at 8 threads: sc
     [INFO FLW-0084] phase after clk at the muxes after 37 buffers: 551.9, 553.5, 545.7, 556.4, 564.0 ps
     [INFO FLW-0135] 43 phase nets marked as clock nets
 
-and each SRAM's clock tap is the one of slice-final-4 to slice-final-7 (``u_enc_dport.engine[3].u_engine.u_ram.u_macro`` from ``net6330``, 35.5 ps of offset at FF at this stage). The route stage started at 21:19 and was still running when this record was written, and the run was stopped there. At this machine's pace it needs about 3.8 hours, and the ECO stage with its detailed routing about 1.6 hours more.
+and each SRAM's clock tap is the one of slice-final-4 to slice-final-7 (``u_enc_dport.engine[3].u_engine.u_ram.u_macro`` from ``net6330``, 35.5 ps of offset at FF at this stage). The route stage was stopped unfinished when the first part of this record was written, and ``make signoff THREADS=8`` was started again at bf393b9 on the same build folder, so it went on from the slice's routing, with every earlier stage up to date by its stamps.
 
-Open after this run: the slice's routing, ECO, fill and views, its whole sign-off run, the slice's own scripts, the flat timing and the drop of both levels at 1.25 times workload power.
+The route and ECO stages then reported the figures of slice-final-7 and rebuild-1 line for line::
+
+    [INFO FLW-0071] at global route: setup WNS -23.8 ps, TNS -45.5 ps, hold WNS 0.0 ps
+    [INFO FLW-0074] no router violations after detailed routing
+    [INFO FLW-0103] extracted, before the ECO: setup -21.0 ps (10 endpoints under 3 ps), hold -0.4 ps (3 under 3 ps)
+    [INFO FLW-0116] shift at fast: hold 0.2 -> over 0 ps, 0 -> 0 endpoints under 0 ps
+    [INFO FLW-0140] phase before: bank0: setup at SS 8.329 ps into it and 3113.158 ps out of it, hold at FF 4055.919 ps into it; 1 delay buffers
+    [INFO FLW-0140] ECO buffers: 1 inserted (1 on phase nets), 0 router violations after the ECO's detailed routing
+    [INFO FLW-0140] phase after: bank0: setup at SS 30.756 ps into it and 3087.975 ps out of it, hold at FF 4040.485 ps into it
+    [INFO FLW-0140] after the hold buffers, capture at fast: hold over 3.0 ps, 0 endpoints under 0 ps
+    [INFO FLW-0104] acl_slice ECO, extracted: setup -21.0 -> 3.5 ps, hold -0.4 -> 3.2 ps, 18 swaps
+    [INFO FLW-0104] endpoints left under the margins: setup 0 (3 ps), hold 0 (3 ps); pins within 5% of the slew limit: 3 before, 0 after
+
+Stage times at 8 threads: routing 12481 s (33.0 GB), of which about 2 hours went to repair on global-route estimates, where each hold pass legalizes and reroutes incrementally on one core (about 6 minutes a pass here), and 79 minutes to detailed routing (its first pass 33 minutes, its second 38); ECO 4740 s (32.4 GB), of which the detailed routing of the one phase buffer took about 65 minutes, since the router's first pass again visits the whole die (35 minutes).
+
+The targets script (``tests/targets/run.sh acl_slice DATABASE``) was run on the routed database and on the ECO stage's database, with the extraction from their wires. On both it met every target::
+
+    PASS  slvt share: 597 of 13082 cells, 4.56% (at most 32.0%)
+    PASS  hold buffers: 1510 instances named hold*, 110.1 of 1869.5 um2, 5.89% of cell area (under 10.0%)
+    PASS  wiring over banks: 0 shapes over a bank that are not vertical M7 wires or pin access (756 shapes reach a bank pin)
+    INFO  sram clock branches at SS: x up to 333.2 ps, 336 of 1640 register-to-sram pairs above 250 ps, ... (judged at FF)
+    PASS  sram clock branches at FF: x up to 228.3 ps, 0 of 1640 register-to-sram pairs above 250 ps, worst at u_enc_dport.engine[3].u_engine.u_ram.u_macro from u_enc_dport.engine[3].u_engine.node[0]$_SDFF_PN0_/CLK
+    INFO  sram clock offset at FF: d from 57.5 ps, least at u_enc_dport.engine[3].u_engine.u_ram.u_macro from u_enc_dport.engine[3].u_engine.queue_head[1]$_SDFFE_PP0P_/CLK
+    targets: all met
+
+(the ECO stage's database; every floorplan item passed as well, with the channels at 7.668 and 11.124 um). The routed database before the ECO read the same x and 4.52% of SLVT cells.
+
+The SRAM clock branches are thus judged against the specification's 250 ps budget on a database of the current scripts, and the pending row ``slice-sram-clock-branch`` is removed. The ECO stage's database differs from the final one only by fill.
+
+Fill with the GDS then took 2236 s (14.7 GB, 840,048 filler instances), and the views were written after it (``make views``, one session a view), so the slice stands at its final database of the current scripts, ready for its sign-off run.
+
+Open after this run: the slice's whole sign-off run and its shift-workload drop, the slice's own scripts on the final database, the flat timing and the drop of both levels at 1.25 times workload power. At this machine's pace those take about 5 hours, which did not fit in what was left of the run.

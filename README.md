@@ -12,7 +12,7 @@ Each figure names the run that made it (see `runs/index.rst`). SRAM timing and p
 
 The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20).
 
-The slice's figures come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on slice-final-6 (scripts of c9971e1, against bank-final-6's views). Where a row names slice-final-7, the figure comes from the ECO stage or from the part of a sign-off run that ended on that database (scripts of 2fd8b91). Electrical and slack passed every item there, while DRC, LVS and the routing check did not end. rebuild-1 reproduced slice-final-7's route and ECO figures line for line, and no sign-off run has yet ended on a database of the current scripts. `runs/signoff.csv` holds the recorded figures of both levels.
+The slice's figures come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on slice-final-6 (scripts of c9971e1, against bank-final-6's views). Where a row names slice-final-7, the figure comes from the ECO stage or from the part of a sign-off run that ended on that database (scripts of 2fd8b91). Electrical and slack passed every item there, while DRC, LVS and the routing check did not end. rebuild-1 and rebuild-2 reproduced slice-final-7's route and ECO figures line for line, and no sign-off run has yet ended on a database of the current scripts. `runs/signoff.csv` holds the recorded figures of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The slice's figures come from `signoff run signoff/acl_slice.toml -j 12 --record
 | Bank utilization | 54% | 53.91% (54 +- 1) | bank-final-6, project script |
 | Hold buffers | under 10% of cell area | 3.19% (bank), 5.89% (slice) | bank-final-6, slice-final-6, project script |
 | SLVT share | at most 32% of cells | 0.72% (bank), 4.55% (slice) | bank-final-6, slice-final-6, project script |
-| SRAM clock branch x at FF | at most 250 ps | 167.1 ps (bank); 228.3 ps (slice, judged against the earlier 200 ps) | rebuild-2 (bank), slice-final-6, project script |
+| SRAM clock branch x at FF | at most 250 ps | 167.1 ps (bank); 228.3 ps (slice, 0 of 1,640 pairs over) | rebuild-2 (bank final, slice ECO database), project script |
 | Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | bank-final-6, slice-final-6, project script |
 | Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | bank-final-6, slice-final-6, project script |
 | Bank cells | about 21,000 | 17,088 synthesized, 24,139 final | bank-final-6 |
@@ -54,9 +54,8 @@ The slice is not signed off. Its whole sign-off run in slice-final-6 gave SIGNOF
 
 Open:
 - A whole sign-off run of the slice on a database of the current scripts. DRC, LVS and the routing check have not ended on slice-final-7 or its rebuild.
-- SRAM clock branches on the slice: x reached 228.3 ps at FF in slice-final-4 to slice-final-6, worst at the last DPORT encoder SRAM, whose clock comes from another branch. The specification now derives a budget of 250 ps from the least offset that the slice's tree gives (57.4 ps at FF), and every SRAM pin met setup and hold in sign-off on slice-final-7 (estimate, on the typical-only SRAM views), but the targets script has not judged a database of the current scripts against 250 ps.
 - Flat timing failed in shift and capture in slice-final-6 (-24.1 ps of setup at SS across the boundary, the paths of the top's phase net, and -2.1 ps of hold at FF), and passed in func; it has not been run on slice-final-7.
-- The slice's part of rebuild-2. The first `make signoff` from an empty build folder stopped at the slice's placement, because the slice's sub-make read the bank's constraints. The Makefile now sets each level's constraints, and the run went on from the slice's placement at 99b8058 through the clock tree, whose figures match slice-final-7's. The machine of rebuild-2 runs the flow 2.2 to 2.4 times slower than rebuild-1's, and its routing stage was stopped unfinished. At that pace the slice's routing takes about 3.8 hours, its ECO stage 1.6 hours and its sign-off run over 4 hours.
+- The slice's part of rebuild-2. The first `make signoff` from an empty build folder stopped at the slice's placement, because the slice's sub-make read the bank's constraints. The Makefile now sets each level's constraints. The run went on from the slice's placement at 99b8058 and, started again on the same build folder at bf393b9, through routing and the ECO stage, whose figures match slice-final-7's line for line (ECO setup -21.0 to +3.5 ps, hold -0.4 to +3.2 ps, one phase buffer, no router violation). Fill, the GDS and the views followed, so the slice stands at a final database of the current scripts, but its sign-off run has not started. The machine of rebuild-2 runs the flow 2.2 to 2.4 times slower than rebuild-1's: the slice's routing took 3.5 hours and its ECO stage 1.3 hours, and its sign-off run needs over 4 hours. `make signoff` now runs the two workloads' sign-off runs side by side, the bank's before the slice's in each.
 - The hand-off views are those of slice-final-5, and release 1.0 is not made (see Releases).
 
 ## Releases
