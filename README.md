@@ -8,7 +8,7 @@ The routed slice of slice-final-7 before fill, an L in a square of 761.4 um: the
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 and c902447 (754 s and 712 s, beside routing runs). `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files), and the hand-off has not been renewed since.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8, c902447, 059768a and 0ab108e (754, 712, 728 and 738 s, beside flow runs). `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files), and the hand-off has not been renewed since.
 
 The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20).
 
