@@ -249,6 +249,9 @@ FORCE:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_JOBS_BESIDE ?= 6
+# flags for the four sign-off runs: --record for a closure run, which writes runs/signoff.csv, or
+# --release for the release bars, whose record check compares with that file
+SIGNOFF_FLAGS ?=
 SIGNOFF_COMMANDS := acl_bank acl_bank-shift acl_slice acl_slice-shift
 SIGNOFF_SCRIPTS := floorplan-acl_bank floorplan-acl_slice targets-acl_bank targets-acl_slice \
   scan-acl_bank scan-acl_slice four_state-acl_bank four_state-acl_slice \
@@ -287,18 +290,18 @@ signoff-workload-shift:
 
 # the command's own verdict: PASS passes, OPEN (every miss pending) and FAIL do not
 signoff-acl_bank:
-	$(call signed,acl_bank,signoff run signoff/acl_bank.toml -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_bank-func/report.json)
+	$(call signed,acl_bank,signoff run signoff/acl_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_bank-func/report.json)
 
 # the shift workload's drop: the ir check computes the power it needs, and with power listed
 # beside it (--only power,ir) signoff 1.6d ran the power check alone
 signoff-acl_bank-shift:
-	$(call signed,acl_bank-shift,signoff run signoff/acl_bank.toml -D workload=shift --only ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_bank-shift)
+	$(call signed,acl_bank-shift,signoff run signoff/acl_bank.toml -D workload=shift --only ir $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_bank-shift)
 
 signoff-acl_slice:
-	$(call signed,acl_slice,signoff run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_slice-func/report.json)
+	$(call signed,acl_slice,signoff run signoff/acl_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_slice-func/report.json)
 
 signoff-acl_slice-shift:
-	$(call signed,acl_slice-shift,signoff run signoff/acl_slice.toml -D workload=shift --only ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_slice-shift)
+	$(call signed,acl_slice-shift,signoff run signoff/acl_slice.toml -D workload=shift --only ir $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_slice-shift)
 
 signoff-floorplan-%:
 	$(call signed,floorplan-$*,openroad -python -exit tests/floorplan/check_floorplan.py $* $(BUILD)/$*/6_final.odb)
