@@ -293,15 +293,19 @@ signoff-acl_bank:
 	$(call signed,acl_bank,signoff run signoff/acl_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_bank-func/report.json)
 
 # the shift workload's drop: the ir check computes the power it needs, and with power listed
-# beside it (--only power,ir) signoff 1.6d ran the power check alone
+# beside it (--only power,ir) signoff 1.6d ran the power check alone. The ir check gives no
+# figure, so a record of its run alone fails ('the checks that ran gave no figure'); the
+# workload's power, the figure recorded for it, comes from a run of the power check alone,
+# which takes SIGNOFF_FLAGS
+SHIFT_POWER = signoff run signoff/$(1).toml -D workload=shift --only power $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1)-shift-power
 signoff-acl_bank-shift:
-	$(call signed,acl_bank-shift,signoff run signoff/acl_bank.toml -D workload=shift --only ir $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_bank-shift)
+	$(call signed,acl_bank-shift,signoff run signoff/acl_bank.toml -D workload=shift --only ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_bank-shift && $(call SHIFT_POWER,acl_bank))
 
 signoff-acl_slice:
 	$(call signed,acl_slice,signoff run signoff/acl_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/acl_slice-func/report.json)
 
 signoff-acl_slice-shift:
-	$(call signed,acl_slice-shift,signoff run signoff/acl_slice.toml -D workload=shift --only ir $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_slice-shift)
+	$(call signed,acl_slice-shift,signoff run signoff/acl_slice.toml -D workload=shift --only ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/acl_slice-shift && $(call SHIFT_POWER,acl_slice))
 
 signoff-floorplan-%:
 	$(call signed,floorplan-$*,openroad -python -exit tests/floorplan/check_floorplan.py $* $(BUILD)/$*/6_final.odb)
