@@ -86,3 +86,62 @@ The SRAM clock branches are thus judged against the specification's 250 ps budge
 Fill with the GDS then took 2236 s (14.7 GB, 840,048 filler instances), and the views were written after it (``make views``, one session a view), so the slice stands at its final database of the current scripts, ready for its sign-off run.
 
 Open after this run: the slice's whole sign-off run and its shift-workload drop, the slice's own scripts on the final database, the flat timing and the drop of both levels at 1.25 times workload power. At this machine's pace those take about 5 hours, which did not fit in what was left of the run.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was started at 4820483 on the same build folder. Every stamp of both levels was up to date, so it went straight to the sign-off runs, and each run recorded its figures in ``runs/signoff.csv``.
+
+The bank's whole run took 27 minutes (DRC 1562 s, the longest check)::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acl_bank-func: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It wrote the same 18 figures as bank-final-6's record, digit for digit, so ``runs/signoff.csv`` did not change for the bank.
+
+The first shift-workload run (``--only ir --record``) passed its ir check (1094 s) and then failed on the record (``error run: the checks that ran gave no figure``), since the ir check alone gives no figure. The Makefile now runs the ir check without flags and the power check alone with them (commit 302a2c9), and ``make signoff-workload-shift SIGNOFF_FLAGS=--record`` ran both levels' shift workload again at that commit::
+
+    acl_bank-shift   PASS  ir  drop/VDD 0.10771 % (at most 0.6), drop/VSS 0.10057 % (at most 0.6)
+    acl_slice-shift  PASS  ir  drop/VDD 0.218 % (at most 1.8), 1.53 mV at _07149_; drop/VSS 0.27629 % (at most 1.8), 1.93 mV at clock_feed_6329 (5526 s)
+    acl_slice-shift  PASS  power, 14.02 mW (281 s)
+
+and ``make signoff-ir_total-shift`` then gave::
+
+    PASS  drop at 1.25 times workload power: 0.48% (acl_slice-shift 0.28% + acl_bank-shift 0.11%, limit 3.0%)
+
+While the shift runs were stopped, the slice's functional run was stopped with them at 04:31, 22 minutes into it, because the process list that was read to find the shift run also held it. With both workloads ended, ``make signoff`` went on to the project's scripts and ended with ``signoff: 9 passed, 6 failed or open``: the bank's run and the eight scripts below passed, and the slice's run, both shift runs, the flat timing and both drop totals had failed or had no report to read. The slice's functional run was started again at 302a2c9 by its own target, ``make signoff-acl_slice SIGNOFF_FLAGS=--record THREADS=8``, on the same databases.
+
+The project's scripts on both final databases, as ``make signoff`` ran them::
+
+    floorplan-acl_bank    floorplan targets met (utilization 53.91% of 50385 um2, target 54.0 +- 1.0)
+    floorplan-acl_slice   floorplan targets met (channels 7.668 um left of u_bank0, 11.124 um between banks)
+    targets-acl_bank      targets: all met (SLVT 0.72%, hold buffers 3.19%, x up to 167.1 ps at FF)
+    targets-acl_slice     targets: all met (SLVT 4.56%, hold buffers 5.89%, wiring over banks clean)
+    scan-acl_bank         scan shift: 8 chains, 768 shifts, 333 port bits and 34914 flops checked, 0 mismatches
+    scan-acl_slice        scan shift: 36 chains, 768 shifts, 2492 port bits and 151152 flops checked, 0 mismatches
+    four_state-acl_bank   four state: 138 edges, 4 of 4 replies seen, 0 unknown
+    four_state-acl_slice  four state: 146 edges, 5 of 5 replies seen, 0 unknown
+
+Flat timing
+~~~~~~~~~~~
+
+``make signoff-flat_timing`` was run on the netlists and SPEFs that the restarted functional runs of both levels wrote (``layout/final.v`` and ``parasitics/{SS,FF}.spef`` under ``build/signoff/<level>-func``), in 21 minutes. The run that ``make signoff`` made at 04:31 on the stopped run's extraction gave the same table::
+
+    mode     corner    setup   across   inside     hold   across   inside  result
+    func     slow      -4.1      4.0     78.1      3.6     11.2     18.5  fail
+    shift    slow      27.9     27.9   3798.1      3.6   1051.9     18.5  pass
+    capture  slow      27.9     27.9   3798.1      3.6   1051.9     18.5  pass
+    func     fast     252.7    367.8    360.0      3.2     26.1      5.4  pass
+    shift    fast     374.0    374.0   4246.4      3.2    997.2      5.4  pass
+    capture  fast     374.0    374.0   4246.4      3.2    997.2      5.4  pass
+
+Shift and capture now meet setup across the bank boundary (+27.9 ps at SS, from -24.1 ps in slice-final-6) and hold at FF (+3.2 ps, from -2.1 ps), since the ECO stage's phase buffer before ``u_bank0`` holds the top's phase to the banks'. Across the boundary the flat run and the slice's sign-off run agree within 3 ps on the same path, ``u_broadcast.repeater_data_q[43]`` to ``u_bank0`` (``head_data[43]`` inside the bank):
+
+============================== ============ ============
+Setup at SS, that path         sign-off     flat
+============================== ============ ============
+func                           +6.5 ps      +4.0 ps
+shift and capture              +30.8 ps     +27.9 ps
+============================== ============ ============
+
+The one miss is an input port path inside the top, ``key_data[114]`` to ``u_ingress.discarded_q``, at -4.1 ps in func at SS. The port budgets count from the mean clock arrival at the registers. The flat run takes that mean over every register of the slice, and the banks' registers are most of them, so the reference is ``u_bank3/line[7].key.stage[3]/CLK``, whose clock arrives at 833.4 ps. The slice's sign-off run counts only the top's registers (reference ``u_merge.gen_capture[0].captured_data_q[20]/CLK``). The capture register's clock arrives at 726.7 ps, 106.7 ps before the flat run's reference, so the 611 ps (941 - 330) that the key bus leaves inside the slice shrink by that much under the flat count. The path also runs through four hold buffers at the port (``hold9119``, ``hold7830``, ``hold6987``, ``hold7831``, 149.3 ps at SS), which the route stage's repair put there for the key bus's minimum input delay of 0. The top's registers thus sit about 100 ps ahead of the banks' at SS, and the key ports meet their budget counted from the top's registers but not from the whole slice's. The row ``flat-timing`` of ``signoff/pending`` keeps this miss.

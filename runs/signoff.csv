@@ -37,4 +37,4 @@ acl_slice-func,setup_slack_ns,-0.021232
 acl_slice-func,synth_cells,7634
 acl_slice-func,timed_endpoints,18487
 acl_slice-func,wire_length_um,376757
-acl_slice-shift,power_mw,14.0215
+acl_slice-shift,power_mw,14.0201
