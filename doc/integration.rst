@@ -72,12 +72,12 @@ shift_top       0            0           1          the top's registers, ``scan_
 shift_bank<k>   k + 1        k + 1       k + 2      every register of bank k
 =============== ============ =========== ========== ========================================
 
-The slice balances its own registers and the banks' to one insertion, whose mean, least and greatest values are in ``acl_slice_<corner>.insertion``. The chip's tree should bring its registers that talk to the slice to the same arrival, because the port budgets below count from that mean.
+The mean, least and greatest register clock insertion of the slice's timing model are in ``acl_slice_<corner>.insertion``. The chip's tree should bring its registers that talk to the slice to that mean, because the port budgets below count from it. The banks' registers are not at the same arrival as the top's: in rebuild-2's flat timing they sit about 100 ps later at SS (833.4 against 726.7 ps at two registers of the key path in `Open items`_).
 
 Port budgets
 ------------
 
-Each budget counts from the mean clock arrival at the slice's registers, at every corner, with a BUFx4_ASAP7_75t_R driving each input and 10 fF on each output. An input's budget gives the latest and the earliest arrival at the pin, counted from the clock edge at the slice's registers, and the chip must deliver the input within it. An output's budget is the time that the chip's path from the pin to its register may take, setup included, and its minimum of 0 means that the chip must not need the output held past the edge. Budgets are in ps.
+Each budget counts from the mean clock arrival at the slice's own registers, the banks' left out as in the slice's sign-off run, at every corner, with a BUFx4_ASAP7_75t_R driving each input and 10 fF on each output. An input's budget gives the latest and the earliest arrival at the pin, counted from the clock edge at the slice's registers, and the chip must deliver the input within it. An output's budget is the time that the chip's path from the pin to its register may take, setup included, and its minimum of 0 means that the chip must not need the output held past the edge. Budgets are in ps.
 
 ================================== =============== ======================== ========== ==========
 Ports                              Modes           Reference                Max        Min
@@ -133,12 +133,12 @@ The slice has 36 chains, one on each ``scan_in``/``scan_out`` pair. Chains 0 to 
      - 8 in bank k
      - ``shift_bank<k>``, k + 1
      - 728 (chains 0 to 2 of a bank), 727 (chains 3 to 7)
-     - bank-final-6
+     - bank-final-6, rebuild-2
    * - ``scan_in[35:32]``
      - 4 in the top
      - ``shift_top``, 0
      - 479
-     - slice-final-5
+     - rebuild-2
 
 The longest chain has 728 flops, so one load takes 728 shifts, 3.64 us at the 5 ns phase period.
 
@@ -172,7 +172,9 @@ Sign-off times the slice with each bank as its timing model (``acl_bank_<corner>
       build/handoff/acl_slice/acl_slice_slow.spef build/handoff/acl_slice/acl_slice_fast.spef \
       build/handoff/acl_bank/acl_bank_slow.spef build/handoff/acl_bank/acl_bank_fast.spef
 
-It times each mode at SS and FF in a session of its own and prints the worst slack across the bank boundary and inside the banks (*Verification*, Flat timing). In slice-final-5 the two ways agree within a few ps: func setup reads +3.3 ps at SS in both, with +5.0 ps across the bank boundary flat, and every path across the boundary meets hold (+24.5 ps at FF in func). Hold inside a bank reads +5.4 ps at FF flat, as in the bank's own run.
+It times each mode at SS and FF in a session of its own and prints the worst slack across the bank boundary and inside the banks (*Verification*, Flat timing). In rebuild-2 the two ways agree within 3 ps across the boundary: the path ``u_broadcast.repeater_data_q[43]`` to ``u_bank0`` reads +6.5 ps of setup at SS in func in the slice's sign-off run and +4.0 ps flat, and +30.8 and +27.9 ps in shift and capture. Every path across the boundary meets hold (+11.2 ps at SS and +26.1 ps at FF in func), and hold inside a bank reads +5.4 ps at FF flat, as in the bank's own run.
+
+The two ways differ at the slice's own ports. The port budgets count from the mean clock arrival at the registers, which the slice's sign-off run takes over the top's registers alone and the flat run over every register, the banks' included. At SS the banks' registers sit about 100 ps later than the top's, so the flat count leaves the key bus's paths into the top that much less time. In rebuild-2 this gives the one flat miss, -4.1 ps of setup at SS in func from ``key_data[114]`` to ``u_ingress.discarded_q`` (see `Open items`_). The budgets in `Port budgets`_ count from the top's registers, as sign-off counts them. A chip that times the slice with its Liberty view meets each port against that port's own clock path inside the slice, whichever mean its tree is balanced to.
 
 Figures
 -------
@@ -187,24 +189,24 @@ Figures marked (estimate) rest on the SRAM macros' typical-only views.
      - acl_slice
      - Limit
    * - Run
-     - bank-final-6
-     - slice-final-5
+     - bank-final-6, rebuild-2
+     - rebuild-2
      -
    * - Sign-off verdict
+     - PASS, also with the release bars
+     - PASS, 29 checks
      - PASS
-     - FAIL: routing (one marker), slack open
-     - PASS
-   * - Setup slack, every mode, SS
+   * - Setup slack, func, SS
      - +18.1 ps
-     - +3.3 ps (estimate, at an SRAM pin)
+     - +3.5 ps (estimate, at an SRAM pin); +6.5 ps into ``u_bank0``
      - 0
-   * - Hold slack, func, FF
-     - +5.4 ps
-     - +0.1 ps
+   * - Setup slack, shift and capture, SS
+     - +18.1 ps
+     - +30.8 ps (into ``u_bank0``)
      - 0
-   * - Hold slack, shift and capture
+   * - Hold slack, every mode, FF / SS
      - +5.4 ps at FF
-     - -3.4 ps at FF on 14 input port paths, met at SS and TT
+     - +3.2 ps / +3.6 ps (estimate, at an SRAM output)
      - 0
    * - Slew, SS, and clock slew, TT
      - met
@@ -212,19 +214,23 @@ Figures marked (estimate) rest on the SRAM macros' typical-only views.
      - 0.32 ns, 60 ps
    * - DRC, LVS, routing check
      - clean
-     - DRC and LVS clean, one routing marker
+     - clean (DRC on 1,186 of 5,929 windows, as the deck draws them)
      - clean
    * - Register clock insertion, mean, SS / TT / FF
      - 498.1 / 393.1 / 288.0 ps
-     - 762.5 / 578.3 / 416.3 ps
+     - 762.9 / 578.6 / 416.6 ps
      -
-   * - Flat timing, func setup across the bank boundary, SS
+   * - Flat timing, setup across the bank boundary, SS, func / shift and capture
      -
-     - +5.0 ps
+     - +4.0 ps / +27.9 ps (sign-off: +6.5 / +30.8 ps)
+     - 0
+   * - Flat timing, worst setup, SS, func
+     -
+     - -4.1 ps, ``key_data[114]`` to ``u_ingress.discarded_q`` (see `Open items`_)
      - 0
    * - Flat timing, hold, FF / SS
      -
-     - -3.8 ps (shift and capture, input port paths) / +2.7 ps
+     - +3.2 ps / +3.6 ps, every mode
      - 0
    * - Power at the functional workload, TT
      - 70.2 mW (estimate)
@@ -236,11 +242,11 @@ Figures marked (estimate) rest on the SRAM macros' typical-only views.
      - 0.6% / 1.8%
    * - Drop, shift workload, VDD / VSS
      - 0.108% / 0.101% (estimate)
-     - 0.22% / 0.28% (estimate)
+     - 0.218% / 0.276% (estimate)
      - 0.6% / 1.8%
    * - Drop of both levels at 1.25 times workload power, functional / shift
      -
-     - 1.52% / 0.49% (estimate)
+     - 1.52% / 0.48% (estimate)
      - 3%
    * - Scan chains, and mismatches in the shift simulation
      - 8, 0
@@ -252,8 +258,7 @@ Open items
 
 These items reach the chip:
 
-- The slice's hand-off views are those of slice-final-5, whose sign-off failed on one routing marker and on hold at 14 input port paths in shift and capture (up to -3.4 ps at FF). Later slice runs cleared both (slice-final-6 routed clean, and slice-final-7 holds every test-mode path by over 3 ps on the ECO stage's extraction), but no slice database of the current scripts has been through a whole sign-off run, so the slice is not signed off and its views are not renewed.
-- Flat timing (``flat-timing``) passed in func on slice-final-6 and missed in shift and capture across the bank boundary, by -24.1 ps of setup at SS and -2.1 ps of hold at FF. Those were the paths of the top's phase net, which slice-final-7 buffers and routes as a clock. It has not been run on a later database.
-- The SRAM clock branches of the slice reach x = 228.3 ps at FF, inside the 250 ps budget of *Specification* (SRAM clock offset); the target script passed on rebuild-2's ECO database (0 of 1,640 pairs over). Sign-off's setup and hold at the SRAM pins on a database of the current scripts are not yet judged by a whole run, and they rest on the typical-only SRAM views (estimates).
+- Flat timing (``flat-timing``) misses one path in rebuild-2: ``key_data[114]`` to ``u_ingress.discarded_q``, -4.1 ps of setup at SS in func. The flat run counts the key bus's budget from the mean clock arrival over every register, which the banks' registers dominate (``u_bank3/line[7].key.stage[3]/CLK``, 833.4 ps at SS), and the capture register's clock arrives at 726.7 ps. The path runs through four hold buffers at the port (149.3 ps at SS), which the route stage's repair put there for the minimum input delay of 0. The slice's sign-off run counts the budget from the top's registers and meets it. A chip whose key registers arrive later than the top's mean, toward the banks' registers, has that much less of the 330 ps budget. Every other flat path meets in every mode at SS and FF, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
+- The SRAM clock branches of the slice reach x = 228.3 ps at FF, inside the 250 ps budget of *Specification* (SRAM clock offset), with 0 of 1,640 pairs over (rebuild-2). Sign-off's setup and hold at the SRAM pins meet, and they rest on the typical-only SRAM views (estimates).
 
 Every SRAM figure is an estimate until the macros have corner views. The slice's abstract obstructs the notch and the key pins on its edges, and an abstract that obstructs only the L is not yet written.

@@ -239,12 +239,12 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - `rebuild-1.rst`
    * - rebuild-2
      - both
-     - bank: GDS, views, sign-off with the release bars; slice: GDS and views, no sign-off run
-     - bank +18.1 (sign-off); slice +3.5 in func (ECO's extraction), as slice-final-7
-     - bank 0 (sign-off); slice 0 in func (ECO's extraction)
-     - bank +5.4 (sign-off); slice +3.2 (func), over +3 in shift and capture (ECO's timing)
+     - both levels from an empty build folder to GDS, views and whole sign-off runs (``make signoff``); bank: SIGNOFF PASS, also with the release bars; slice: SIGNOFF PASS, 29 checks
+     - bank +18.1; slice +3.5 in func, +30.8 in shift and capture (sign-off)
+     - bank 0; slice 0 (sign-off)
+     - bank +5.4; slice +3.2 at FF, every mode (sign-off)
      - 0
-     - bank: DRC, LVS and routing check clean in sign-off; slice: 0 router violations
+     - bank: DRC, LVS and routing check clean; slice: DRC (1,186 of 5,929 windows), LVS and routing check clean (sign-off)
      - bank 24,139; slice 13,082 before fill
      - bank 53.91%
      - `rebuild-2.rst`

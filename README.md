@@ -8,11 +8,11 @@ The routed slice of slice-final-7 before fill, an L in a square of 761.4 um: the
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8, c902447, 059768a and 0ab108e (754, 712, 728 and 738 s, beside flow runs). `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files), and the hand-off has not been renewed since.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s) and 73033a7 (597 s), the last five beside flow runs. `make handoff` wrote the views of bank-final-6 and slice-final-5 at 913a339 (154 files), and the hand-off has not been renewed since.
 
-The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20).
+The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20), and `make signoff` then ran it whole again with `--record`, which wrote bank-final-6's 18 figures unchanged.
 
-The slice's figures come from `signoff run signoff/acl_slice.toml -j 12 --record`, the whole run, on slice-final-6 (scripts of c9971e1, against bank-final-6's views). Where a row names slice-final-7, the figure comes from the ECO stage or from the part of a sign-off run that ended on that database (scripts of 2fd8b91). Electrical and slack passed every item there, while DRC, LVS and the routing check did not end. rebuild-1 and rebuild-2 reproduced slice-final-7's route and ECO figures line for line, and no sign-off run has yet ended on a database of the current scripts. `runs/signoff.csv` holds the recorded figures of both levels.
+The slice's figures come from rebuild-2, in which `make signoff` rebuilt both levels from an empty build folder (resumed on the same folder at 99b8058 and bf393b9) and ran the sign-off command whole on each level with `--record` (at 4820483 for the bank; at 302a2c9 for the slice's functional run, which had to be started again, and for both shift workloads). The databases are those of the scripts of 2fd8b91, which slice-final-7 and rebuild-1 built with the same route and ECO figures line for line. `runs/signoff.csv` holds the figures that these runs recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,42 +25,42 @@ The slice's figures come from `signoff run signoff/acl_slice.toml -j 12 --record
 | Bank DRC, LVS, equivalence, routing | clean | clean | bank-final-6, sign-off |
 | Bank static drop, functional / shift workload | 0.6% | 0.318% / 0.108% | bank-final-6, sign-off |
 | Bank utilization | 54% | 53.91% (54 +- 1) | bank-final-6, project script |
-| Hold buffers | under 10% of cell area | 3.19% (bank), 5.89% (slice) | bank-final-6, slice-final-6, project script |
-| SLVT share | at most 32% of cells | 0.72% (bank), 4.55% (slice) | bank-final-6, slice-final-6, project script |
-| SRAM clock branch x at FF | at most 250 ps | 167.1 ps (bank); 228.3 ps (slice, 0 of 1,640 pairs over) | rebuild-2 (bank final, slice ECO database), project script |
-| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | bank-final-6, slice-final-6, project script |
-| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | bank-final-6, slice-final-6, project script |
+| Hold buffers | under 10% of cell area | 3.19% (bank), 5.89% (slice) | rebuild-2, project script |
+| SLVT share | at most 32% of cells | 0.72% (bank), 4.56% (slice) | rebuild-2, project script |
+| SRAM clock branch x at FF | at most 250 ps | 167.1 ps (bank); 228.3 ps (slice, 0 of 1,640 pairs over) | rebuild-2, project script |
+| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | rebuild-2, project script |
+| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | rebuild-2, project script |
 | Bank cells | about 21,000 | 17,088 synthesized, 24,139 final | bank-final-6 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice setup, func, SS | not negative | +4.8 ps (at an SRAM pin, estimate) in sign-off; +3.5 ps on the ECO's extraction in slice-final-7, whose sign-off slack items all passed | slice-final-6, slice-final-7 |
-| Slice setup, shift and capture, SS | not negative | met in sign-off's slack items; +30.8 ps into `u_bank0` in the ECO's timing (from -21.2 ps in slice-final-6) | slice-final-7, sign-off (slack and electrical only) |
-| Slice hold, func, FF | not negative | +3.1 ps (slice-final-6); +3.2 ps on the ECO's extraction (slice-final-7) | slice-final-6, slice-final-7 |
-| Slice hold, shift and capture | not negative | met in sign-off's slack items; over +3 ps in the ECO's timing at SS and FF | slice-final-7, sign-off (slack and electrical only) |
-| Slice slew, clock slew | 0.32 ns, 60 ps at TT | met (electrical and clocks checks) | slice-final-7, sign-off (part) |
-| Slice DRC, LVS | clean | clean in slice-final-6; not run to an end on slice-final-7 | slice-final-6, sign-off |
-| Slice routing check | clean | clean in slice-final-6; 0 router violations in slice-final-7 and rebuild-1, the check not run to an end on them | slice-final-6, sign-off |
-| Slice static drop, functional / shift workload | 1.8% | 0.90% / 0.28% | slice-final-6, sign-off |
-| Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 11.1 um | slice-final-6, project script |
-| Wiring over banks | vertical M7 only | none besides 756 shapes of pin access | slice-final-6, project script |
-| Flat timing, both netlists with their SPEFs | not negative | func met at both corners (+7.4 ps of setup across the boundary); shift and capture -24.1 ps of setup at SS across the boundary and -2.1 ps of hold at FF (missed) | slice-final-6, project script |
-| Drop of both levels at 1.25 times workload power | 3% | 1.52% (functional), 0.49% (shift) | slice-final-6, bank-final-6, project script |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rebuild-2, sign-off |
+| Slice setup, func, SS | not negative | +3.5 ps (at an SRAM pin, estimate); +6.5 ps into `u_bank0` | rebuild-2, sign-off |
+| Slice setup, shift and capture, SS | not negative | +30.8 ps (into `u_bank0`) | rebuild-2, sign-off |
+| Slice hold, every mode, FF | not negative | +3.2 ps; +3.6 ps at SS | rebuild-2, sign-off |
+| Slice slew, clock slew | 0.32 ns, 60 ps at TT | met (electrical and clocks checks) | rebuild-2, sign-off |
+| Slice DRC, LVS, routing check | clean | clean (DRC on the 1,186 of 5,929 windows that the deck draws; LVS; the routing check over the whole die) | rebuild-2, sign-off |
+| Slice static drop, functional / shift workload | 1.8% | 0.90% / 0.28% (estimate) | rebuild-2, sign-off |
+| Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 11.1 um | rebuild-2, project script |
+| Wiring over banks | vertical M7 only | none besides 756 shapes of pin access | rebuild-2, project script |
+| Flat timing, both netlists with their SPEFs | not negative | shift and capture met at SS and FF (+27.9 ps across the boundary, within 3 ps of sign-off); func -4.1 ps of setup at SS on the port path `key_data[114]` to `u_ingress.discarded_q` (missed), met at FF | rebuild-2, project script |
+| Drop of both levels at 1.25 times workload power | 3% | 1.52% (functional), 0.48% (shift) (estimates) | rebuild-2, project script |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off (bank-final-6, rebuild-1 and rebuild-2).
 
-The slice is not signed off. Its whole sign-off run in slice-final-6 gave SIGNOFF FAIL with 26 checks passed, DRC, LVS and the layout's routing among them. Its slew and test-mode misses came from the top's phase net, which slice-final-7 buffers and routes as a clock. The ECO stage on the routed database (`flow/eco.tcl`) now balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. On slice-final-7 sign-off's electrical and slack checks passed every item before the run was stopped and the database was lost with the machine. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
+The slice is signed off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode.
+
+The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
 
 Open:
-- A whole sign-off run of the slice on a database of the current scripts. DRC, LVS and the routing check have not ended on slice-final-7 or its rebuild.
-- Flat timing failed in shift and capture in slice-final-6 (-24.1 ps of setup at SS across the boundary, the paths of the top's phase net, and -2.1 ps of hold at FF), and passed in func; it has not been run on slice-final-7.
-- The slice's part of rebuild-2. The first `make signoff` from an empty build folder stopped at the slice's placement, because the slice's sub-make read the bank's constraints. The Makefile now sets each level's constraints. The run went on from the slice's placement at 99b8058 and, started again on the same build folder at bf393b9, through routing and the ECO stage, whose figures match slice-final-7's line for line (ECO setup -21.0 to +3.5 ps, hold -0.4 to +3.2 ps, one phase buffer, no router violation). Fill, the GDS and the views followed, so the slice stands at a final database of the current scripts, but its sign-off run has not started. The machine of rebuild-2 runs the flow 2.2 to 2.4 times slower than rebuild-1's: the slice's routing took 3.5 hours and its ECO stage 1.3 hours, and its sign-off run needs over 4 hours. `make signoff` now runs the two workloads' sign-off runs side by side, the bank's before the slice's in each.
-- The hand-off views are those of slice-final-5, and release 1.0 is not made (see Releases).
+- Flat timing (`signoff/pending`, row `flat-timing`) misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func. The flat run counts the key bus's budget from the mean clock arrival over every register of the slice, which the banks' registers dominate (833.4 ps at SS), while the capture register's clock arrives at 726.7 ps and the slice's sign-off run counts from the top's registers alone. The path also runs through four hold buffers at the port (149.3 ps at SS). Shift and capture now pass flat at both corners, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
+- Release 1.0 waits for the slice's run with the release bars (see Releases).
+- The slice's abstract obstructs the notch and the key pins on its edges; an abstract that obstructs only the L is not yet written (`doc/integration.rst`, Open items).
 
 ## Releases
 
-No release has been made. Release 1.0 waits for one `make signoff` from a clean checkout, run to its end. The first attempt (rebuild-2) found the Makefile's constraint fault above, and its bank passed sign-off with the release bars.
+No release has been made. The release run's first step, one `make signoff` from an empty build folder, is rebuild-2 (`runs/rebuild-2.rst`), which ended with the verdicts above. The bank passed sign-off with the release bars on rebuild-2's database (28 checks, record 20 of 20). The slice's run with the release bars (`make signoff-acl_slice SIGNOFF_FLAGS=--release`, about 4 hours at this machine's pace), whose record check compares with the figures that rebuild-2 recorded, has not been run, and release 1.0 waits for it.
 
 ## Use
 
@@ -83,6 +83,8 @@ The picture is drawn from the ECO stage's database, before fill. `make drop-map`
 Every level from the committed files to GDS, then the sign-off command on each level and workload and the project's own scripts, which takes hours:
 
     make signoff
+
+`SIGNOFF_FLAGS=--record` makes the sign-off runs write their figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, whose record check compares with that file.
 
 The views that the chip receives (GDS, LEF, Liberty at three corners, netlists, SPEF, the SDC of each mode, the scan chain definitions and the final sign-off reports) are copied from the final databases and sign-off runs into the build folder, with a manifest of checksums, by:
 
