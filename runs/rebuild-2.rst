@@ -193,6 +193,6 @@ flat timing, worst hold (FF)   -2.1 ps         +3.2 ps
 Hand-off
 ~~~~~~~~
 
-``make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2`` wrote 154 files of both levels under ``build/handoff`` from these databases and runs, with the manifest last.
+``make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2`` wrote 154 files of both levels under ``build/handoff`` from these databases and runs at 09588e6, with the manifest last.
 
 Open after this run: the slice's run with the release bars, and the flat timing's key port path.
