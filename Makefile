@@ -135,11 +135,13 @@ clean:
 
 # hand-off views of a level from its final database, one session a view: the bank's serve the
 # slice as a hard macro
+# the slice's abstract is cut to its L after it is written (flow/abstract.tcl)
 VIEWS := lef slow typical fast spef sdc_func sdc_shift sdc_capture
+VIEW_SCRIPTS_acl_slice := flow/abstract.tcl
 views: $(BUILD_DIR)/views.stamp.done
 
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_final.odb $(SDC_SOURCES) flow/views.tcl flow/common.tcl,$(TOOLS))
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(SDC_SOURCES) flow/views.tcl flow/common.tcl $(VIEW_SCRIPTS_$(LEVEL)),$(TOOLS))
 
 $(BUILD_DIR)/views.stamp.done: $(BUILD_DIR)/views.stamp
 	@for view in $(VIEWS); do \
@@ -149,6 +151,12 @@ $(BUILD_DIR)/views.stamp.done: $(BUILD_DIR)/views.stamp
 
 view-%:
 	$(call run,view_$*,env VIEW=$* VIEW_STAGE=6_final $(OPENROAD) flow/views.tcl)
+
+ifneq ($(VIEW_SCRIPTS_$(LEVEL)),)
+view-lef:
+	$(call run,view_lef,env VIEW=lef VIEW_STAGE=6_final $(OPENROAD) flow/views.tcl)
+	$(call run,view_outline,$(OPENROAD) flow/abstract.tcl)
+endif
 
 # layout picture of a routed stage, before fill
 # the cells take the colour of their unit, the macros are outlined, and the clock wires (or, with

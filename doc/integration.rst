@@ -14,7 +14,7 @@ Hand-off views
 File                            Contents
 =============================== ============================================================================
 ``<level>.gds``                 layout, in which the slice holds the banks' layouts and the SRAMs are empty cells
-``<level>.lef``                 abstract, with every used layer obstructed over the whole outline
+``<level>.lef``                 abstract, with every used layer obstructed over the outline (the slice's L)
 ``<level>_<corner>.lib``        timing model at ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF)
 ``<level>_<corner>.insertion``  mean, least and greatest register clock insertion of the timing model
 ``<level>.v``                   netlist without taps, fill and decap, as the netlist benches simulate it
@@ -49,7 +49,7 @@ scan_in, scan_out[35:32]                        M5      bottom edge beside the r
 VDD, VSS                                        M9      mesh straps over the whole L
 =============================================== ======= ==================================================================
 
-The slice routes signals on M2 to M7, the banks on M2 to M6. M8 and M9 carry the supply mesh alone. The LEF obstructs M1 to M9 over the whole bounding square, so the chip routes nothing over the slice. The same obstruction covers the notch, including the key pins on its inner edges, so a chip that places anything in the notch or routes the key bus there needs an abstract that obstructs only the L (see `Open items`_).
+The slice routes signals on M2 to M7, the banks on M2 to M6. M8 and M9 carry the supply mesh alone. The LEF obstructs M1 to M9 and the base layers over the L alone, as two rectangles (0, 0) to (761.4, 380.7) and (0, 380.7) to (507.6, 761.4) um, so the chip routes nothing over the slice and reaches the key pins on the notch's inner edges from the notch. The flow writes the abstract over the bounding square and cuts each obstruction to the outline afterwards (``flow/abstract.tcl``). The abstract's SIZE is still the bounding square, since a LEF macro's size is a rectangle: a placer that keeps cells out of a macro's whole size needs the notch opened to it by the chip's own floorplan.
 
 Power
 -----
@@ -72,7 +72,7 @@ shift_top       0            0           1          the top's registers, ``scan_
 shift_bank<k>   k + 1        k + 1       k + 2      every register of bank k
 =============== ============ =========== ========== ========================================
 
-The mean, least and greatest register clock insertion of the slice's timing model are in ``acl_slice_<corner>.insertion``. The chip's tree should bring its registers that talk to the slice to that mean, because the port budgets below count from it. The banks' registers are not at the same arrival as the top's: in rebuild-2's flat timing they sit about 100 ps later at SS (833.4 against 726.7 ps at two registers of the key path in `Open items`_).
+The mean, least and greatest register clock insertion of the slice's timing model are in ``acl_slice_<corner>.insertion``. The chip's tree should bring its registers that talk to the slice to that mean, because the port budgets below count from it. The banks' registers are not at the same arrival as the top's. In rebuild-2 at SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (an OpenSTA session that loads the netlists and sign-off's SPEFs as the flat run does), and single top registers lie well off the top's mean, such as the key path's capture register in `Open items`_ at 726.7 ps.
 
 Port budgets
 ------------
@@ -174,7 +174,7 @@ Sign-off times the slice with each bank as its timing model (``acl_bank_<corner>
 
 It times each mode at SS and FF in a session of its own and prints the worst slack across the bank boundary and inside the banks (*Verification*, Flat timing). In rebuild-2 the two ways agree within 3 ps across the boundary: the path ``u_broadcast.repeater_data_q[43]`` to ``u_bank0`` reads +6.5 ps of setup at SS in func in the slice's sign-off run and +4.0 ps flat, and +30.8 and +27.9 ps in shift and capture. Every path across the boundary meets hold (+11.2 ps at SS and +26.1 ps at FF in func), and hold inside a bank reads +5.4 ps at FF flat, as in the bank's own run.
 
-The two ways differ at the slice's own ports. The port budgets count from the mean clock arrival at the registers, which the slice's sign-off run takes over the top's registers alone and the flat run over every register, the banks' included. At SS the banks' registers sit about 100 ps later than the top's, so the flat count leaves the key bus's paths into the top that much less time. In rebuild-2 this gives the one flat miss, -4.1 ps of setup at SS in func from ``key_data[114]`` to ``u_ingress.discarded_q`` (see `Open items`_). The budgets in `Port budgets`_ count from the top's registers, as sign-off counts them. A chip that times the slice with its Liberty view meets each port against that port's own clock path inside the slice, whichever mean its tree is balanced to.
+The two ways differ at the slice's own ports. The port budgets count from the mean clock arrival at the registers, which the slice's sign-off run takes over the top's registers alone and the flat run over every register, the banks' included. At SS the banks' registers' mean lies 19.6 ps after the top's (834.2 against 814.6 ps in rebuild-2), so the flat count leaves the input paths into the top that much less time and the output paths that much more. In rebuild-2 this gives the one flat miss, -4.1 ps of setup at SS in func from ``key_data[114]`` to ``u_ingress.discarded_q`` (see `Open items`_). The budgets in `Port budgets`_ count from the top's registers, as sign-off counts them. A chip that times the slice with its Liberty view meets each port against that port's own clock path inside the slice, whichever mean its tree is balanced to.
 
 Figures
 -------
@@ -258,7 +258,7 @@ Open items
 
 These items reach the chip:
 
-- Flat timing (``flat-timing``) misses one path in rebuild-2: ``key_data[114]`` to ``u_ingress.discarded_q``, -4.1 ps of setup at SS in func. The flat run counts the key bus's budget from the mean clock arrival over every register, which the banks' registers dominate (``u_bank3/line[7].key.stage[3]/CLK``, 833.4 ps at SS), and the capture register's clock arrives at 726.7 ps. The path runs through four hold buffers at the port (149.3 ps at SS), which the route stage's repair put there for the minimum input delay of 0. The slice's sign-off run counts the budget from the top's registers and meets it. A chip whose key registers arrive later than the top's mean, toward the banks' registers, has that much less of the 330 ps budget. Every other flat path meets in every mode at SS and FF, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
+- Flat timing (``flat-timing``) misses one path in rebuild-2: ``key_data[114]`` to ``u_ingress.discarded_q``, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The flat run counts the key bus's budget from the mean clock arrival over every register, which the banks' registers dominate (reference ``u_bank3/line[7].key.stage[3]/CLK``, 833.4 ps at SS; the banks' mean is 19.6 ps after the top's), and this capture register's clock arrives early, at 726.7 ps. The path runs through four hold buffers at the port (149.3 ps at SS), which the route stage's repair put there for the minimum input delay of 0. A chip whose key registers arrive later than the top's mean, toward the banks' registers, has that much less of the 330 ps budget on this path. Every other flat path meets in every mode at SS and FF, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
 - The SRAM clock branches of the slice reach x = 228.3 ps at FF, inside the 250 ps budget of *Specification* (SRAM clock offset), with 0 of 1,640 pairs over (rebuild-2). Sign-off's setup and hold at the SRAM pins meet, and they rest on the typical-only SRAM views (estimates).
 
-Every SRAM figure is an estimate until the macros have corner views. The slice's abstract obstructs the notch and the key pins on its edges, and an abstract that obstructs only the L is not yet written.
+Every SRAM figure is an estimate until the macros have corner views.

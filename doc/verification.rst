@@ -234,7 +234,7 @@ The beats are chosen so that each reply is defined although the tables start unk
 Flat timing
 ~~~~~~~~~~~
 
-Because sign-off times each level alone, with the banks as their Liberty abstracts at the top, no sign-off check times a path across a bank boundary through the bank's cells. ``tests/flat_timing/run.sh`` times the whole slice flat in OpenSTA. It links the top's final netlist with the bank's final netlist for each of ``u_bank0`` to ``u_bank3``, reads the top's SPEF and then the bank's SPEF once for each instance, and reads each mode's constraints after ``/opt/signoff/sdc.tcl`` as the flow does, with clocks propagated. Each mode and corner (SS and FF) is timed in a separate OpenSTA run. The SPEFs are the ones that sign-off extracts for each level (``parasitics/slow.spef`` and ``parasitics/fast.spef`` under the ``--out`` folder of ``signoff run signoff/<level>.toml --only parasitics``). The flat run and the levels' sign-off runs thus see the same parasitics. The script prints the worst setup and hold slack of each mode and corner, the worst across a bank boundary and the worst inside each bank, and writes the paths to ``<mode>_<corner>.rpt``. It fails on negative slack, a missing input, a cell with no Liberty view, a loaded net without parasitics, an unconstrained endpoint, or a constraint that matches nothing.
+Because sign-off times each level alone, with the banks as their Liberty abstracts at the top, no sign-off check times a path across a bank boundary through the bank's cells. ``tests/flat_timing/run.sh`` times the whole slice flat in OpenSTA. It links the top's final netlist with the bank's final netlist for each of ``u_bank0`` to ``u_bank3``, reads the top's SPEF and then the bank's SPEF once for each instance, and reads each mode's constraints after ``/opt/signoff/sdc.tcl`` as the flow does, with clocks propagated. Each mode and corner (SS and FF) is timed in a separate OpenSTA run. The SPEFs are the ones that sign-off extracts for each level (``parasitics/SS.spef`` and ``parasitics/FF.spef`` under the ``--out`` folder of ``signoff run signoff/<level>.toml --only parasitics``). The flat run and the levels' sign-off runs thus see the same parasitics. The script prints the worst setup and hold slack of each mode and corner, the worst across a bank boundary and the worst inside each bank, and writes the paths to ``<mode>_<corner>.rpt``. It fails on negative slack, a missing input, a cell with no Liberty view, a loaded net without parasitics, an unconstrained endpoint, or a constraint that matches nothing.
 
 Flat figures can differ from those of the levels' sign-off runs for two reasons. A bank's clock pin is driven by the top's clock tree rather than by the driving cell of the bank's constraints. The port budgets count from the mean clock arrival over all registers of the slice, the banks' included, while the top's sign-off run counts only the top's registers, and the pin that was used is printed in each report. ``--no-spef`` times the netlists without parasitics during development, and its figures are not sign-off figures.
 
