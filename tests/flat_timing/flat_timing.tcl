@@ -206,6 +206,31 @@ if {[llength $references] == 0} {
 }
 puts "port budgets count from [join $references {, }]"
 
+# register clock arrivals
+# the top's own sign-off run takes the port budgets' mean over the top's registers alone, so the
+# mean over the top's and over the banks' registers are both given, each at its late rising edge;
+# the test modes' phase clocks stand whole nanoseconds apart by domain, so only func has one mean
+set arrivals [dict create top {} banks {}]
+foreach pin [expr {$mode eq "func" ? [all_registers -clock_pins] : {}}] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} {
+    continue
+  }
+  set side [expr {[lsearch -exact $banks [lindex [split [get_full_name $pin] /] 0]] >= 0 ? "banks" : "top"}]
+  dict lappend arrivals $side $arrival
+}
+set means {}
+foreach side [expr {$mode eq "func" ? {top banks} : {}}] {
+  set values [dict get $arrivals $side]
+  if {[llength $values] == 0} {
+    problem "no register clock arrivals in the $side"
+    continue
+  }
+  lappend means [format "%s %d at %.1f ps" $side [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+set means "register clock arrival means: [expr {$mode eq "func" ? [join $means {, }] : "func only"}]"
+puts $means
+
 # every mode claims full coverage, since sign-off's constrained check holds each one to a
 # clean check_setup
 set log [captured {check_setup -verbose}]
@@ -281,7 +306,8 @@ set file [open $report w]
 puts $file "flat timing of acl_slice, written by tests/flat_timing/flat_timing.tcl"
 puts $file "mode $mode, corner $corner, clocks $clocks"
 puts $file "top $top_netlist\nbank $bank_netlist (as $banks)\nconstraints $sdc\nparasitics $parasitics"
-puts $file "port budgets count from [join $references {, }]\n"
+puts $file "port budgets count from [join $references {, }]"
+puts $file "$means\n"
 foreach check {setup hold} {
   lassign [dict get $figures $check] all across inside_worst inside
   puts $file "$check worst: [describe $all]"
