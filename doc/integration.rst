@@ -72,7 +72,7 @@ shift_top       0            0           1          the top's registers, ``scan_
 shift_bank<k>   k + 1        k + 1       k + 2      every register of bank k
 =============== ============ =========== ========== ========================================
 
-The mean, least and greatest register clock insertion of the slice's timing model are in ``acl_slice_<corner>.insertion``. The chip's tree should bring its registers that talk to the slice to that mean, because the port budgets below count from it. The banks' registers are not at the same arrival as the top's. In rebuild-2 at SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (an OpenSTA session that loads the netlists and sign-off's SPEFs as the flat run does), and single top registers lie well off the top's mean, such as the key path's capture register in `Open items`_ at 726.7 ps.
+The mean, least and greatest register clock insertion of the slice's timing model are in ``acl_slice_<corner>.insertion``. The chip's tree should bring its registers that talk to the slice to that mean, because the port budgets below count from it. The banks' registers are not at the same arrival as the top's. In rebuild-2 at SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (the flat timing's func report at SS), and single top registers lie well off the top's mean, such as the key path's capture register in `Open items`_ at 726.7 ps.
 
 Port budgets
 ------------

@@ -168,7 +168,7 @@ func                           +6.5 ps      +4.0 ps
 shift and capture              +30.8 ps     +27.9 ps
 ============================== ============ ============
 
-The one miss is an input port path inside the top, ``key_data[114]`` to ``u_ingress.discarded_q``, at -4.1 ps in func at SS. The port budgets count from the mean clock arrival at the registers. The flat run takes that mean over every register of the slice, and the banks' registers are most of them, so the reference is ``u_bank3/line[7].key.stage[3]/CLK``, whose clock arrives at 833.4 ps. The slice's sign-off run counts only the top's registers (reference ``u_merge.gen_capture[0].captured_data_q[20]/CLK``). The capture register's clock arrives at 726.7 ps, 106.7 ps before the flat run's reference, so the 611 ps (941 - 330) that the key bus leaves inside the slice shrink by that much under the flat count. The path also runs through four hold buffers at the port (``hold9119``, ``hold7830``, ``hold6987``, ``hold7831``, 149.3 ps at SS), which the route stage's repair put there for the key bus's minimum input delay of 0. The two means differ by much less than that. An OpenSTA session that loads the same netlists, SPEFs and func constraints as the flat run reads, at SS, 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps: the flat count gives the input paths 19.6 ps less than sign-off's. This capture register is an early one, 88 ps before the top's mean, and sign-off's func table at SS reads the path at +12.2 ps; with the flat count's 19.6 ps less (and the reference pins' own offsets from their means) it falls to -4.1 ps. The key ports thus meet their budget counted from the top's registers but not this one counted from the whole slice's. The row ``flat-timing`` of ``signoff/pending`` keeps this miss.
+The one miss is an input port path inside the top, ``key_data[114]`` to ``u_ingress.discarded_q``, at -4.1 ps in func at SS. The port budgets count from the mean clock arrival at the registers. The flat run takes that mean over every register of the slice, and the banks' registers are most of them, so the reference is ``u_bank3/line[7].key.stage[3]/CLK``, whose clock arrives at 833.4 ps. The slice's sign-off run counts only the top's registers (reference ``u_merge.gen_capture[0].captured_data_q[20]/CLK``). The capture register's clock arrives at 726.7 ps, 106.7 ps before the flat run's reference, so the 611 ps (941 - 330) that the key bus leaves inside the slice shrink by that much under the flat count. The path also runs through four hold buffers at the port (``hold9119``, ``hold7830``, ``hold6987``, ``hold7831``, 149.3 ps at SS), which the route stage's repair put there for the key bus's minimum input delay of 0. The two means differ by much less than that. The flat run's func report at SS, which gives the two means from 0a32085 on (run again on the same files, with the same table), reads 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps: the flat count gives the input paths 19.6 ps less than sign-off's. This capture register is an early one, 88 ps before the top's mean, and sign-off's func table at SS reads the path at +12.2 ps; with the flat count's 19.6 ps less (and the reference pins' own offsets from their means) it falls to -4.1 ps. The key ports thus meet their budget counted from the top's registers but not this one counted from the whole slice's. The row ``flat-timing`` of ``signoff/pending`` keeps this miss.
 
 Totals
 ~~~~~~

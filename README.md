@@ -54,7 +54,7 @@ The slice is signed off. In rebuild-2 its whole sign-off run on a database of th
 The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
 
 Open:
-- Flat timing (`signoff/pending`, row `flat-timing`) misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (an OpenSTA session that loads rebuild-2's netlists and sign-off's SPEFs as the flat run does), so the flat count gives the input paths 19.6 ps less. This path's capture register is early (726.7 ps, 88 ps before the top's mean), and the path runs through four hold buffers at the port (149.3 ps at SS) that the route stage put there for the minimum input delay of 0. Shift and capture pass flat at both corners, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
+- Flat timing (`signoff/pending`, row `flat-timing`) misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (the flat run's func report at SS, from 0a32085 on), so the flat count gives the input paths 19.6 ps less. This path's capture register is early (726.7 ps, 88 ps before the top's mean), and the path runs through four hold buffers at the port (149.3 ps at SS) that the route stage put there for the minimum input delay of 0. Shift and capture pass flat at both corners, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
 - Release 1.0 waits for the slice's run with the release bars (see Releases).
 
 ## Releases
