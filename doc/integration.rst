@@ -194,7 +194,7 @@ Figures marked (estimate) rest on the SRAM macros' typical-only views.
      -
    * - Sign-off verdict
      - PASS, also with the release bars
-     - PASS, 29 checks
+     - PASS, 29 checks; 30 with the release bars
      - PASS
    * - Setup slack, func, SS
      - +18.1 ps

@@ -239,7 +239,7 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - `rebuild-1.rst`
    * - rebuild-2
      - both
-     - both levels from an empty build folder to GDS, views and whole sign-off runs (``make signoff``); bank: SIGNOFF PASS, also with the release bars; slice: SIGNOFF PASS, 29 checks
+     - both levels from an empty build folder to GDS, views and whole sign-off runs (``make signoff``); bank: SIGNOFF PASS, also with the release bars; slice: SIGNOFF PASS, 29 checks, and 30 with the release bars (record 21 of 21); release 1.0
      - bank +18.1; slice +3.5 in func, +30.8 in shift and capture (sign-off)
      - bank 0; slice 0 (sign-off)
      - bank +5.4; slice +3.2 at FF, every mode (sign-off)

@@ -190,9 +190,24 @@ flat timing, worst setup (SS)  -24.1 ps        -4.1 ps
 flat timing, worst hold (FF)   -2.1 ps         +3.2 ps
 ============================== =============== ===============
 
+Release bars on the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/acl_slice.toml --release -j 8 --out build/signoff/acl_slice-release`` was run on the same databases at 394c3fd (the flow scripts of 2fd8b91 built them) and took 3 hours 34 minutes (routing check 12,833 s, DRC 10,067 s, ir 5,267 s, LVS 3,900 s)::
+
+    PASS  drc          3 of 3 items passed, 10067 s
+    PASS  routing      6 of 6 items passed, 12833 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... power_mw=336.69 period_ns=0.941 setup_slack_ns=0.00355 hold_slack_ns=0.003234 ...
+    SIGNOFF PASS acl_slice-func: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars add the levels and goals checks at this level, and both pass. The record check finds all 21 of the slice's figures in ``runs/signoff.csv`` again, so the release run repeats the closure run at the pinned thread count. Every figure above equals the closure run's.
+
 Hand-off
 ~~~~~~~~
 
 ``make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2`` wrote 154 files of both levels under ``build/handoff`` from these databases and runs at 09588e6, with the manifest last.
 
-Open after this run: the slice's run with the release bars, and the flat timing's key port path.
+Open after this run: the flat timing's key port path. Release 1.0 is made from this run (README, Releases).

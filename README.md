@@ -33,7 +33,7 @@ The slice's figures come from rebuild-2, in which `make signoff` rebuilt both le
 | Bank cells | about 21,000 | 17,088 synthesized, 24,139 final | bank-final-6 |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rebuild-2, sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars (record 21 of 21) | rebuild-2, sign-off and sign-off --release |
 | Slice setup, func, SS | not negative | +3.5 ps (at an SRAM pin, estimate); +6.5 ps into `u_bank0` | rebuild-2, sign-off |
 | Slice setup, shift and capture, SS | not negative | +30.8 ps (into `u_bank0`) | rebuild-2, sign-off |
 | Slice hold, every mode, FF | not negative | +3.2 ps; +3.6 ps at SS | rebuild-2, sign-off |
@@ -49,17 +49,16 @@ The slice's figures come from rebuild-2, in which `make signoff` rebuilt both le
 
 Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off (bank-final-6, rebuild-1 and rebuild-2).
 
-The slice is signed off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode.
+The slice passes sign-off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode. The run with the release bars passed too (30 checks, record 21 of 21, 3 hours 34 minutes). The design as a whole is not signed off, because one of the project's own scripts, the flat timing, misses one path (below).
 
 The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
 
 Open:
 - Flat timing (`signoff/pending`, row `flat-timing`) misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (the flat run's func report at SS, from 0a32085 on), so the flat count gives the input paths 19.6 ps less. This path's capture register is early (726.7 ps, 88 ps before the top's mean), and the path runs through four hold buffers at the port (149.3 ps at SS) that the route stage put there for the minimum input delay of 0. Shift and capture pass flat at both corners, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
-- Release 1.0 waits for the slice's run with the release bars (see Releases).
 
 ## Releases
 
-No release has been made. The release run's first step, one `make signoff` from an empty build folder, is rebuild-2 (`runs/rebuild-2.rst`), which ended with the verdicts above. The bank passed sign-off with the release bars on rebuild-2's database (28 checks, record 20 of 20). The slice's run with the release bars (`make signoff-acl_slice SIGNOFF_FLAGS=--release`, about 4 hours at this machine's pace), whose record check compares with the figures that rebuild-2 recorded, has not been run, and release 1.0 waits for it.
+Release 1.0 is made from rebuild-2 (`runs/rebuild-2.rst`), whose `make signoff` built both levels from an empty build folder. Both levels give SIGNOFF PASS with the release bars: the bank in 28 checks and the slice in 30, and each record check finds every figure of `runs/signoff.csv` again (20 of 20 and 21 of 21). The design is not signed off, because the flat timing misses one path by -4.1 ps of setup at SS in func (`key_data[114]` to `u_ingress.discarded_q`, see Status), which sign-off reads at +12.2 ps. Every other one of the project's scripts passes. The SRAM figures are estimates, since the macros have typical views alone.
 
 ## Use
 
