@@ -208,6 +208,6 @@ The release bars add the levels and goals checks at this level, and both pass. T
 Hand-off
 ~~~~~~~~
 
-``make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2`` wrote 154 files of both levels under ``build/handoff`` from these databases and runs at 09588e6, with the manifest last.
+``make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2`` wrote 154 files of both levels under ``build/handoff`` from these databases and runs at 09588e6, with the manifest last, and at d554322, with the slice's abstract cut to its L, for release 1.0.
 
 Open after this run: the flat timing's key port path. Release 1.0 is made from this run (README, Releases).
