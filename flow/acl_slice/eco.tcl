@@ -1,5 +1,133 @@
 # The slice's own repairs on the extracted database, sourced by eco.tcl after its swap rounds.
 
+# input port paths against the whole slice's reference
+# The port budgets count from the mean clock arrival at the registers. Here, as in the slice's
+# sign-off run, the banks are macros and the mean is taken over the top's registers alone; timed
+# flat, the banks' registers join it, and they are most of the slice's (rebuild-2 at SS: 1,934 top
+# registers at a mean of 814.6 ps, 23,340 bank registers at 834.2 ps). key_data[114] into
+# u_ingress.discarded_q, whose register sits 88 ps before the top's mean, then met setup here and
+# in sign-off but read -4.1 ps flat (tests/flat_timing). So the input port paths at SS are held to
+# the setup margin plus the amount by which the banks' registers (each bank's clock pin and its
+# extracted insertion from the bank's views, averaged over the banks) trail the top's reference
+# pin, and take faster flavors in the same way as every setup miss. The banks' mean stands for the
+# whole slice's and errs late by the top's share, about 2 ps.
+proc port_reference {} {
+  set pins {}
+  foreach key [array names ::clock_arrival::chosen clk,*] {
+    lappend pins $::clock_arrival::chosen($key)
+  }
+  if {[llength $pins] != 1} {
+    utl::error FLW 150 "[llength $pins] reference pins for clk, one expected"
+  }
+  return [lindex $pins 0]
+}
+
+proc bank_registers_slow {} {
+  set insertion [bank_insertion_mean slow]
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "acl_bank"} {
+      set pin [get_pins [$inst getName]/clk]
+      lappend arrivals [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 151 "no acl_bank clock pins in $::level"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc bank_insertion_mean {corner} {
+  set name [file dirname $::build_dir]/acl_bank/views/acl_bank_$corner.insertion
+  set file [open $name]
+  set text [read $file]
+  close $file
+  if {![regexp {^mean (\d+\.\d+) } $text -> value]} {
+    utl::error FLW 152 "no mean insertion in $name"
+  }
+  return $value
+}
+
+proc port_paths {threshold} {
+  return [find_timing_paths -from [all_inputs] -path_delay max -corner slow \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max $threshold]
+}
+
+proc port_worst {} {
+  set paths [find_timing_paths -from [all_inputs] -path_delay max -corner slow -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $paths] == 0} {
+    utl::error FLW 153 "no input port paths in $::level"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# one faster flavor on each path under the threshold, the first from its endpoint back that keeps
+# the hold floor at its pin and both worst slacks, as swap_round does for every setup miss
+proc port_round {threshold} {
+  set candidates {}
+  foreach path [port_paths $threshold] {
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[sta::Pin_is_top_level_port $pin]} {
+        break
+      }
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[path_start $cell]} {
+        break
+      }
+      if {[swappable $cell]} {
+        lappend cells [list $cell $pin]
+      }
+    }
+    lappend candidates $cells
+  }
+  set changed 0
+  foreach cells $candidates {
+    foreach entry $cells {
+      lassign $entry cell pin
+      set master [get_property $cell ref_name]
+      set target [flavor_step $master 1]
+      if {$target eq ""} {
+        continue
+      }
+      set setup_now [worst setup]
+      set hold_now [worst hold]
+      replace_cell $cell $target
+      if {[get_property $pin slack_min] < $::hold_floor || [worst setup] < min($setup_now, $::setup_margin)
+          || [worst hold] < min($hold_now, $::hold_margin)} {
+        replace_cell $cell $master
+        continue
+      }
+      lappend ::swaps "port [get_full_name $cell] $master -> $target"
+      incr changed
+      break
+    }
+  }
+  return $changed
+}
+
+set port_offset [expr {[bank_registers_slow] - [get_property [port_reference] arrival_max_rise]}]
+set port_threshold [expr {$setup_margin + max($port_offset, 0.0)}]
+set port_before [port_worst]
+set port_failing_before [llength [port_paths $port_threshold]]
+set port_swaps_before [llength $swaps]
+for {set round 0} {$round < 30} {incr round} {
+  if {[llength [port_paths $port_threshold]] == 0 || [port_round $port_threshold] == 0} {
+    break
+  }
+}
+set port_line [format "input port paths at SS: the banks' registers trail the reference pin %s by %.1f ps; worst %.1f -> %.1f ps (%.1f -> %.1f counted from the banks), %d -> %d endpoints under %.1f ps, %d swaps" \
+  [get_full_name [port_reference]] $port_offset $port_before [port_worst] \
+  [expr {$port_before - $port_offset}] [expr {[port_worst] - $port_offset}] \
+  $port_failing_before [llength [port_paths $port_threshold]] $port_threshold \
+  [expr {[llength $swaps] - $port_swaps_before}]]
+utl::info FLW 154 $port_line
+
 # hold in the test modes
 # Shift and capture count the key and scan inputs from shift_top's mean arrival, and sign-off read
 # 14 such port paths 3.1 to 5.3 ps better in func than in shift and capture at FF, where they
@@ -122,6 +250,7 @@ set mode_after [mode_hold after 0.0]
 set mode_lines [list [format "test-mode hold: %d registers took up to %.1f ps of extra hold uncertainty, %d swaps, %d endpoints left under %.0f ps with it" \
   [dict size $extra_pins] [tcl::mathfunc::max 0.0 {*}[dict values $extra_pins]] \
   [expr {[llength $swaps] - $mode_swaps_before}] $mode_hold_left $hold_margin]]
+set mode_lines [linsert $mode_lines 0 $port_line]
 foreach mode $mode_modes {
   foreach corner $mode_corners {
     lassign [worst_mode_hold $mode_before $mode $corner] before_worst before_count

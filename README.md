@@ -51,10 +51,10 @@ Closed: the specification and interface, the reference model, the full RTL (froz
 
 The slice passes sign-off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode. The run with the release bars passed too (30 checks, record 21 of 21, 3 hours 34 minutes). The design as a whole is not signed off, because one of the project's own scripts, the flat timing, misses one path (below).
 
-The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
+The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. After release 1.0 it also holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
 
 Open:
-- Flat timing (`signoff/pending`, row `flat-timing`) misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (the flat run's func report at SS, from 0a32085 on), so the flat count gives the input paths 19.6 ps less. This path's capture register is early (726.7 ps, 88 ps before the top's mean), and the path runs through four hold buffers at the port (149.3 ps at SS) that the route stage put there for the minimum input delay of 0. Shift and capture pass flat at both corners, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
+- Flat timing (`signoff/pending`, row `flat-timing`) misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (the flat run's func report at SS, from 0a32085 on), so the flat count gives the input paths 19.6 ps less. This path's capture register is early (726.7 ps, 88 ps before the top's mean), and the path runs through four hold buffers at the port (149.3 ps at SS) that the route stage put there for the minimum input delay of 0. Shift and capture pass flat at both corners, and across the bank boundary the flat and sign-off slacks agree within 3 ps. The ECO stage's input port round, added after release 1.0, took this path from +16.9 to +36.4 ps (-8.0 to +11.4 ps counted from the banks' registers) with one swap (`_12174_`, AND3x1 from RVT to LVT) when it first ran on rebuild-2's routed database. No final database of that stage has been signed off yet, so the release's figures stand.
 
 ## Releases
 
