@@ -8,7 +8,7 @@ The routed slice of slice-final-7 before fill, an L in a square of 761.4 um: the
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s) and 7d7671a (620 s), the five from 96d69b8 to 73033a7 beside flow runs. `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote the 154 files of rebuild-2's views and sign-off reports at 09588e6, and again at d554322 for release 1.0.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s) and 0f8e738 (549 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs. `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote the 154 files of rebuild-2's views and sign-off reports at 09588e6, and again at d554322 for release 1.0.
 
 The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20), and `make signoff` then ran it whole again with `--record`, which wrote bank-final-6's 18 figures unchanged.
 
