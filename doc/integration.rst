@@ -226,7 +226,7 @@ Figures marked (estimate) rest on the SRAM macros' typical-only views.
      - 0
    * - Flat timing, worst setup, SS, func
      -
-     - -4.1 ps, ``key_data[114]`` to ``u_ingress.discarded_q`` (see `Open items`_)
+     - -4.1 ps, ``key_data[114]`` to ``u_ingress.discarded_q`` (see `Open items`_); +3.5 ps in slice-final-8, after release 1.0
      - 0
    * - Flat timing, hold, FF / SS
      -
@@ -258,7 +258,7 @@ Open items
 
 These items reach the chip:
 
-- Flat timing (``flat-timing``) misses one path in rebuild-2: ``key_data[114]`` to ``u_ingress.discarded_q``, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The flat run counts the key bus's budget from the mean clock arrival over every register, which the banks' registers dominate (reference ``u_bank3/line[7].key.stage[3]/CLK``, 833.4 ps at SS; the banks' mean is 19.6 ps after the top's), and this capture register's clock arrives early, at 726.7 ps. The path runs through four hold buffers at the port (149.3 ps at SS), which the route stage's repair put there for the minimum input delay of 0. A chip whose key registers arrive later than the top's mean, toward the banks' registers, has that much less of the 330 ps budget on this path. Every other flat path meets in every mode at SS and FF, and across the bank boundary the flat and sign-off slacks agree within 3 ps.
+- Flat timing (``flat-timing``) misses one path in rebuild-2: ``key_data[114]`` to ``u_ingress.discarded_q``, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The flat run counts the key bus's budget from the mean clock arrival over every register, which the banks' registers dominate (reference ``u_bank3/line[7].key.stage[3]/CLK``, 833.4 ps at SS; the banks' mean is 19.6 ps after the top's), and this capture register's clock arrives early, at 726.7 ps. The path runs through four hold buffers at the port (149.3 ps at SS), which the route stage's repair put there for the minimum input delay of 0. A chip whose key registers arrive later than the top's mean, toward the banks' registers, has that much less of the 330 ps budget on this path. Every other flat path meets in every mode at SS and FF, and across the bank boundary the flat and sign-off slacks agree within 3 ps. In slice-final-8, made after release 1.0 and not part of its hand-off, the slice's ECO stage holds the input port paths to the banks' registers' lag as well (one cell swapped on this path), and the flat timing passes in every mode and corner (+3.5 ps at SS in func, at an SRAM pin; the slice's sign-off run reads the key path at +31.6 ps).
 - The SRAM clock branches of the slice reach x = 228.3 ps at FF, inside the 250 ps budget of *Specification* (SRAM clock offset), with 0 of 1,640 pairs over (rebuild-2). Sign-off's setup and hold at the SRAM pins meet, and they rest on the typical-only SRAM views (estimates).
 
 Every SRAM figure is an estimate until the macros have corner views.

@@ -248,3 +248,14 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - bank 24,139; slice 13,082 before fill
      - bank 53.91%
      - `rebuild-2.rst`
+   * - slice-final-8
+     - acl_slice
+     - rebuild-2's routed slice through the ECO stage's input port round, fill, views and a whole sign-off run (``--record``), which had passed 28 checks and was in its routing check at the record's commit, so no verdict; flat timing passes in every mode and corner
+     - +3.5 in func, +30.8 in shift and capture (sign-off); flat +3.5
+     - 0 (sign-off)
+     - +3.2 at FF, every mode (sign-off)
+     - 0
+     - DRC (1,186 of 5,929 windows) and LVS clean (sign-off); routing check not ended
+     - 13,082 before fill
+     - not read
+     - `slice-final-8.rst`

@@ -12,7 +12,7 @@ Each figure names the run that made it (see `runs/index.rst`). SRAM timing and p
 
 The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20), and `make signoff` then ran it whole again with `--record`, which wrote bank-final-6's 18 figures unchanged.
 
-The slice's figures come from rebuild-2, in which `make signoff` rebuilt both levels from an empty build folder (resumed on the same folder at 99b8058 and bf393b9) and ran the sign-off command whole on each level with `--record` (at 4820483 for the bank; at 302a2c9 for the slice's functional run, which had to be started again, and for both shift workloads). The databases are those of the scripts of 2fd8b91, which slice-final-7 and rebuild-1 built with the same route and ECO figures line for line. `runs/signoff.csv` holds the figures that these runs recorded.
+The slice's figures come from rebuild-2, in which `make signoff` rebuilt both levels from an empty build folder (resumed on the same folder at 99b8058 and bf393b9) and ran the sign-off command whole on each level with `--record` (at 4820483 for the bank; at 302a2c9 for the slice's functional run, which had to be started again, and for both shift workloads). The databases are those of the scripts of 2fd8b91, which slice-final-7 and rebuild-1 built with the same route and ECO figures line for line. `runs/signoff.csv` holds the figures that these runs recorded. The flat-timing figures of slice-final-8 come from `make signoff-flat_timing` at 120d5c9 on that run's final slice and rebuild-2's bank.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,19 +42,19 @@ The slice's figures come from rebuild-2, in which `make signoff` rebuilt both le
 | Slice static drop, functional / shift workload | 1.8% | 0.90% / 0.28% (estimate) | rebuild-2, sign-off |
 | Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 11.1 um | rebuild-2, project script |
 | Wiring over banks | vertical M7 only | none besides 756 shapes of pin access | rebuild-2, project script |
-| Flat timing, both netlists with their SPEFs | not negative | shift and capture met at SS and FF (+27.9 ps across the boundary, within 3 ps of sign-off); func -4.1 ps of setup at SS on the port path `key_data[114]` to `u_ingress.discarded_q` (missed), met at FF | rebuild-2, project script |
+| Flat timing, both netlists with their SPEFs | not negative | rebuild-2: func -4.1 ps of setup at SS on the port path `key_data[114]` to `u_ingress.discarded_q` (missed), all else met; slice-final-8: met in every mode at SS and FF, func +3.5 ps at SS (at an SRAM pin, estimate), shift and capture +27.9 ps across the boundary (within 3 ps of sign-off) | rebuild-2; slice-final-8, project script |
 | Drop of both levels at 1.25 times workload power | 3% | 1.52% (functional), 0.48% (shift) (estimates) | rebuild-2, project script |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off (bank-final-6, rebuild-1 and rebuild-2).
 
-The slice passes sign-off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode. The run with the release bars passed too (30 checks, record 21 of 21, 3 hours 34 minutes). The design as a whole is not signed off, because one of the project's own scripts, the flat timing, misses one path (below).
+The slice passes sign-off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode. The run with the release bars passed too (30 checks, record 21 of 21, 3 hours 34 minutes). The design as a whole is not signed off on one set of databases yet. On rebuild-2's, the flat timing misses one key port path (below). slice-final-8 (`runs/slice-final-8.rst`) took rebuild-2's routed slice through the ECO stage's input port round, fill and views: the flat timing passes there in every mode and corner (func +3.5 ps at SS, at an SRAM pin, an estimate), every project script passes on it, and its shift workload's drop is rebuild-2's. Its whole functional sign-off run (`--record`, `-j 12`) had passed 28 checks, DRC, LVS and ir among them, with rebuild-2's slack figures, and was in its routing check (the second read of the die's strips) when this was written, so it gave no verdict.
 
 The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. After release 1.0 it also holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
 
 Open:
-- Flat timing (`signoff/pending`, row `flat-timing`) misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps (the flat run's func report at SS, from 0a32085 on), so the flat count gives the input paths 19.6 ps less. This path's capture register is early (726.7 ps, 88 ps before the top's mean), and the path runs through four hold buffers at the port (149.3 ps at SS) that the route stage put there for the minimum input delay of 0. Shift and capture pass flat at both corners, and across the bank boundary the flat and sign-off slacks agree within 3 ps. The ECO stage's input port round, added after release 1.0, took this path from +16.9 to +36.4 ps (-8.0 to +11.4 ps counted from the banks' registers) with one swap (`_12174_`, AND3x1 from RVT to LVT) when it first ran on rebuild-2's routed database. No final database of that stage has been signed off yet, so the release's figures stand.
+- Flat timing (`signoff/pending`, row `flat-timing`) on the signed-off databases of rebuild-2 misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps, so the flat count gives the input paths 19.6 ps less, and this path's capture register is early (726.7 ps). The ECO stage's input port round (0f8e738) holds the input port paths to that lag; in slice-final-8 it swapped one cell on this path (`_12174_`, AND3x1 from RVT to LVT), sign-off reads the path at +31.6 ps, and the flat timing passes. The row stays until a whole sign-off run of slice-final-8's database gives its verdict; then release 1.0's successor can be made from it (release bars and hand-off).
 
 ## Releases
 
