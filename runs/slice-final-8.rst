@@ -77,9 +77,9 @@ The run's lines up to the routing check, as the Makefile target's log holds them
     PASS  lvs          7 of 7 items passed, 6082 s
     PASS  drc          3 of 3 items passed, 7538 s
 
-with lock, size, structure, design, equiv, coverage, bench, rtl, gatesim, placement, crossings, parasitics, corners, macros, constrained and exceptions passed too (28 checks in all). The routing check read the die's 16 strips at a 17 um tile (three of them gave 4, 22 and 5 markers, the counts of rebuild-2: end-of-line keep-out and spacing, metal and corner spacing and one minimum width, on M2 to M4) and was reading them again at a 21 um tile, five strips read with no marker, at 21:10, about 2 h 55 min into the run. The run had given no verdict and had recorded no figure when this record was committed, so ``runs/signoff.csv`` is unchanged and the drop total at the functional workload (``make signoff-ir_total-func``, which reads the run's report) was not run on it.
+with lock, size, structure, design, equiv, coverage, bench, rtl, gatesim, placement, crossings, parasitics, corners, macros, constrained and exceptions passed too (28 checks in all). The routing check read the die's 16 strips at a 17 um tile (three of them gave 4, 22 and 5 markers, the counts of rebuild-2: end-of-line keep-out and spacing, metal and corner spacing and one minimum width, on M2 to M4) and was reading them again at a 21 um tile at 21:32, about 3 h 16 min into the run, with 9 of the 16 strips read. Eight of them gave no marker; strip 8 gave two on M3 at (446.9, 493.8) um, a minimum width on net ``_04017_`` and an end-of-line keep-out between it and ``clock_balance_net_6705``. In rebuild-2 every strip of this second read was clean, so the ECO stage's incremental detailed route, which ran again here, may have drawn that corner differently; whether the check passes with it is the run's to say. The run had given no verdict and had recorded no figure when this record was committed, so ``runs/signoff.csv`` is unchanged and the drop total at the functional workload (``make signoff-ir_total-func``, which reads the run's report) was not run on it.
 
-Open after this run: the verdict of a whole sign-off run of this database (the routing check takes about an hour after DRC ends at ``-j 12``); then the row ``flat-timing`` of ``signoff/pending`` can go, and a release can be made from this database with the release bars and a hand-off.
+Open after this run: the verdict of a whole sign-off run of this database (its routing check's second read had 7 strips left), and the two markers above if the routing check fails on them (an ECO on the routed database at that net); then the row ``flat-timing`` of ``signoff/pending`` can go, and a release can be made from this database with the release bars and a hand-off.
 
 Memory
 ~~~~~~

@@ -8,7 +8,7 @@ The routed slice of slice-final-7 before fill, an L in a square of 761.4 um: the
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s) and 0f8e738 (549 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs. `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote the 154 files of rebuild-2's views and sign-off reports at 09588e6, and again at d554322 for release 1.0.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s) and 8cae5a9 (795 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs. `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote the 154 files of rebuild-2's views and sign-off reports at 09588e6, and again at d554322 for release 1.0.
 
 The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20), and `make signoff` then ran it whole again with `--record`, which wrote bank-final-6's 18 figures unchanged.
 
@@ -49,7 +49,7 @@ The slice's figures come from rebuild-2, in which `make signoff` rebuilt both le
 
 Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off (bank-final-6, rebuild-1 and rebuild-2).
 
-The slice passes sign-off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode. The run with the release bars passed too (30 checks, record 21 of 21, 3 hours 34 minutes). The design as a whole is not signed off on one set of databases yet. On rebuild-2's, the flat timing misses one key port path (below). slice-final-8 (`runs/slice-final-8.rst`) took rebuild-2's routed slice through the ECO stage's input port round, fill and views: the flat timing passes there in every mode and corner (func +3.5 ps at SS, at an SRAM pin, an estimate), every project script passes on it, and its shift workload's drop is rebuild-2's. Its whole functional sign-off run (`--record`, `-j 12`) had passed 28 checks, DRC, LVS and ir among them, with rebuild-2's slack figures, and was in its routing check (the second read of the die's strips) when this was written, so it gave no verdict.
+The slice passes sign-off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode. The run with the release bars passed too (30 checks, record 21 of 21, 3 hours 34 minutes). The design as a whole is not signed off on one set of databases yet. On rebuild-2's, the flat timing misses one key port path (below). slice-final-8 (`runs/slice-final-8.rst`) took rebuild-2's routed slice through the ECO stage's input port round, fill and views: the flat timing passes there in every mode and corner (func +3.5 ps at SS, at an SRAM pin, an estimate), every project script passes on it, and its shift workload's drop is rebuild-2's. Its whole functional sign-off run (`--record`, `-j 12`) had passed 28 checks, DRC, LVS and ir among them, with rebuild-2's slack figures, and was in its routing check when this was written, so it gave no verdict: the second read of the die's strips at a 21 um tile, which was clean in rebuild-2, had given two markers on M3 in one strip (net `_04017_`) with 7 strips left.
 
 The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. After release 1.0 it also holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
 
