@@ -25,8 +25,7 @@ set_output_delay {*}$outside -max 150 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # scan enable
-# case analysis holds scan_en in shift and capture, and this budget binds in a run that leaves
-# it free
+# its one load is the D pin of u_scan_enable_sample, on the top's phase
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
