@@ -1,5 +1,14 @@
 # The slice's own repairs on the extracted database, sourced by eco.tcl after its swap rounds.
 
+# the scan enable's port path
+# shift and capture time scan_en into u_scan_enable_sample against its port budget, and func holds
+# scan_en low; as in the route stage, scan_en is left free from here on and takes the same budget
+# from clk's mean arrival, so that the test-mode hold rounds below find the path in func too
+set scan_enable_port [get_ports scan_en]
+unset_case_analysis $scan_enable_port
+set_input_delay {*}[at_mean_arrival clk] -max 300 $scan_enable_port
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_enable_port
+
 # input port paths against the whole slice's reference
 # The port budgets count from the mean clock arrival at the registers. Here, as in the slice's
 # sign-off run, the banks are macros and the mean is taken over the top's registers alone; timed

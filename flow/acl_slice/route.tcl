@@ -263,24 +263,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the scan enable's port path
+# shift and capture time scan_en into u_scan_enable_sample against its port budget (300/0 ps from
+# shift_top's mean arrival), and func, which the repairs here see, holds scan_en low, so the path
+# would get no hold repair; the sampler takes the top's clock in every mode, so from here to the
+# end of this stage each constraints read leaves scan_en free and gives it the same budget from
+# clk's mean arrival, and its register joins the input ports' below
+proc time_scan_enable_port {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 300 $port
+  set_input_delay {*}$outside -min 0 $port
+}
+rename read_constraints read_func_constraints
+proc read_constraints {} {
+  read_func_constraints
+  time_scan_enable_port
+}
+
 estimate_route_parasitics
 read_constraints
 
 # hold of the data input ports in the test modes
-# the test modes count the key and scan inputs from shift_top's mean arrival, and sign-off read
-# these port paths 6.5 ps worse in shift and capture than in func at FF (slice-final-4: scan_in[32]
-# into u_merge.gen_capture[0].captured_index_q[4]/SI +2.0 ps in func and -4.5 ps in shift,
-# key_data[21] into u_ingress.word_q[21]/D +2.6 and -3.9 ps; the top's internal paths read the
-# same in every mode); the repairs here see func alone, so the top's registers that capture a key
-# or scan input take more hold uncertainty at their clock pins, which stays set through this
-# stage's later hold passes (a pin's uncertainty replaces the clock's 8 ps, and a constraints read
-# leaves it); their internal paths take the margin as well
+# the test modes count the key, scan and scan enable inputs from shift_top's mean arrival, and
+# sign-off read these port paths 6.5 ps worse in shift and capture than in func at FF
+# (slice-final-4: scan_in[32] into u_merge.gen_capture[0].captured_index_q[4]/SI +2.0 ps in func
+# and -4.5 ps in shift, key_data[21] into u_ingress.word_q[21]/D +2.6 and -3.9 ps; the top's
+# internal paths read the same in every mode); the repairs here see func alone, so the top's
+# registers that capture a key, scan or scan enable input take more hold uncertainty at their
+# clock pins, which stays set through this stage's later hold passes (a pin's uncertainty replaces
+# the clock's 8 ps, and a constraints read leaves it); their internal paths take the margin as well
 # with 8 ps more, these paths still missed by up to -3.4 ps in shift and capture after extraction
 # (slice-final-5, key_data[18] into u_ingress.word_q[18]/D), so the extra is 16 ps: the 8 that
 # fell short, 3.4 for the miss and about 4.6 ps to spare against the estimates' spread
 set port_hold_extra 16.0
 set port_clock_pins {}
-foreach path [find_timing_paths -from [get_ports {key_* scan_in*}] -path_delay min \
+foreach path [find_timing_paths -from [get_ports {key_* scan_in* scan_en}] -path_delay min \
     -group_path_count 100000 -endpoint_path_count 1] {
   set cell [get_cells -of_objects [get_property $path endpoint]]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
