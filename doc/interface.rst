@@ -249,4 +249,6 @@ slot_kind        operation         Meaning
 3 pass           win_kind to give  carry index and data to win_index and win_data
 ================ ================= =========================================================
 
+Fields that an operation does not use are ignored.
+
 ``win_valid`` is high for searches, reads and passes, and low for bank writes. For a search ``win_data`` is zero, and ``win_index`` is zero when ``win_hit`` is low. For reads and passes ``win_hit`` is low, and for bank reads ``win_index`` is zero.

@@ -200,7 +200,7 @@ rule enables (table 2)           any n                   cleared by reset in eit
 stage row s (table 0)            n ≤ a - 10 - s          the row keeps its old word
 ================================ ======================= ======================================================
 
-After a reset software rewrites all four staging lanes before the next row write, and rewrites any row whose write it cannot be sure of before enabling the rules in it.
+After a reset software rewrites all four staging lanes before the next row write, and rewrites any row, action or begin value whose write it cannot be sure of (table above) before enabling the rules that use it.
 
 In the shortest reset that *Interface* allows (Reset) the top sees at least six reset edges (a + 3 to a + 8), because ``rst_n`` is asynchronous and the synchronizer can miss the first and the last of its edges. In operation the drain needs four of them, three for the writes outstanding at an engine (result 1) and one for an SRAM access set up before reset was seen, since reset is kept out of the encoder loop's address select. At power-up the queue registers hold arbitrary values, and E8 bounds that drain at six edges. The banks need one reset edge. In the test modes ``rst_n`` is held high, and the synchronizer flops, which are scanned, take their state from the patterns.
 

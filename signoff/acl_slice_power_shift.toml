@@ -1,5 +1,5 @@
 # shift workload: every sram idle, since the sampled scan enable holds its enables low; each bank
-# counts at the power of its own run, which is the functional one and the higher
+# counts at the power of its own run of the same workload
 [power]
 mode = "shift"
 # the slice shifts on the 1.0 ns test clock, which the bench is given as its period
