@@ -328,9 +328,9 @@ if {$level ne "acl_bank"} {
 # each sram clock pin gets a buffer of its own, fed from the deepest ungated net above most of the
 # registers that drive its inputs, so that their clock gates and delay buffers put the offset on
 # the register side and the pin's 25 fF stays off the balanced nets
-# the offset at FF must be at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps, which is 32 ps for a
-# clock-to-output c of 35 ps and an unshared latency x of 50 ps, and the search reckons 20 ps for
-# the buffer and keeps 10 ps in hand
+# the offset at FF must be at least (55 + 8 - 0.95 c + 0.1 x) / 0.95 ps, with the sram's 50 ps
+# hold derated by 10%, which is 37 ps for a clock-to-output c of 35 ps and an unshared latency x of
+# 50 ps, and the search reckons 20 ps for the buffer and keeps 5 ps in hand
 set minimum_offset 42.0
 set buffer_allowance 20.0
 set coverage 0.9
