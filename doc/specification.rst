@@ -217,7 +217,7 @@ fakeram_256x64    16.72 x 42.00  4     top, below the elbow             actions,
 
 Each macro sits behind a wrapper module, with a behavioural model written for the project. The wrapper holds chip enable and write enable low while the sampled scan enable of its domain is high, which keeps the SRAMs idle in shift. The edges after a scan test, before a reset takes hold, run from scan data in the registers that drive the macros and the encoder write queue. A scan test therefore leaves the tables undefined, and software rewrites them all after it. No macro has a write mask, and writes are full words. All pins lie on the left edge on M4.
 
-The Liberty views of the macros are typical only (clock-to-output 218 ps, setup 50 ps, hold 50 ps), and sign-off derates them by 10%. Each figure below that uses them is an estimate until the macros have corner views.
+The Liberty views of the macros are typical only (clock-to-output 218 ps, setup 50 ps, hold 50 ps), and sign-off derates them by 10%: the clock-to-output to 196 ps early and 240 ps late, and the setup and hold times to 55 ps. Each figure below that uses them is an estimate until the macros have corner views.
 
 SRAM power for IR
 ~~~~~~~~~~~~~~~~~
@@ -368,9 +368,9 @@ SRAM clock offset
 
 A bank has 3,960 SRAM input pins (15 macros of 6 address, 256 data, chip enable and write enable). Two hold buffers on each would take about 515 um2, or 14% of the bank's cell area, against the 10% limit. The SRAM inputs therefore meet hold mostly through the clock tree. Each SRAM clock pin branches from the tree that clocks the registers beside it, and the delay goes on the register side. The clock latency that is not common to an SRAM and a register driving it is called x.
 
-At FF, with 5% derate on the branches that are not common, 8 ps hold uncertainty and the macro's 50 ps hold, the hold check at an SRAM input with offset d reads 0.95 (d + x + c) ≥ 1.05 x + 50 + 8, where c is the fastest clock-to-output of a driving flop (35 to 50 ps). The offset must therefore be at least (50 + 8 - 0.95 c + 0.1 x) / 0.95 ps, and x enters only through the derate, at about 0.1 ps of offset for each picosecond. Where the tree gives less offset, hold repair pads the SRAM input.
+At FF, with 5% derate on the branches that are not common, 8 ps hold uncertainty and the macro's hold of 55 ps after its derate, the hold check at an SRAM input with offset d reads 0.95 (d + x + c) ≥ 1.05 x + 55 + 8, where c is the fastest clock-to-output of a driving flop (35 to 50 ps). The offset must therefore be at least (55 + 8 - 0.95 c + 0.1 x) / 0.95 ps, and x enters only through the derate, at about 0.1 ps of offset for each picosecond. Where the tree gives less offset, hold repair pads the SRAM input.
 
-The budget for x is 250 ps at FF. It follows from the least offset that the trees give. At x = 250 ps and c = 35 ps the hold check asks an offset of at least 52.4 ps, and the slice's tree gives at least 57.4 ps at FF on every one of its 1,640 register-to-SRAM pairs (slice-final-4 to slice-final-7). The 5 ps between them keeps the x of any pair inside the budget out of the hold buffers. In setup the first step pays the offset and the same derate on x at SS, where both are larger than at FF. That cost is not derived here but timed by sign-off, whose setup at every SRAM pin decides it. The budget was first 50 ps, which the routed bank missed on 112 of 3,960 pairs (the address and enable registers outside each macro's leaf net), and then 200 ps, which the slice's tree missed on 168 of its 1,640 pairs, up to 228.3 ps at one encoder SRAM whose clock the tree takes from another branch. In both cases the hold buffers stayed under 6% of the cell area and sign-off's setup and hold held at every SRAM pin in every mode and at every corner (bank-final-6, slice-final-7). The measured x, offsets and hold-buffer shares are in the run records (``runs/slice-final-4.rst`` to ``runs/slice-final-7.rst`` and ``runs/rebuild-2.rst``). They rest on the typical-only SRAM views and are estimates.
+The budget for x is 250 ps at FF. It follows from the least offset that the trees give. At x = 250 ps and c = 35 ps the hold check asks an offset of at least 57.6 ps. The slice's tree gave at least 57.4 ps at FF on every one of its 1,640 register-to-SRAM pairs (slice-final-4 to slice-final-7), so a pair at the edge of the budget may take a hold buffer. In setup the first step pays the offset and the same derate on x at SS, where both are larger than at FF. That cost is not derived here but timed by sign-off, whose setup at every SRAM pin decides it. The budget was first 50 ps, which the routed bank missed on 112 of 3,960 pairs (the address and enable registers outside each macro's leaf net), and then 200 ps, which the slice's tree missed on 168 of its 1,640 pairs, up to 228.3 ps at one encoder SRAM whose clock the tree takes from another branch. In both cases the hold buffers stayed under 6% of the cell area and sign-off's setup and hold held at every SRAM pin in every mode and at every corner (bank-final-6, slice-final-7). The measured x, offsets and hold-buffer shares are in the run records (``runs/slice-final-4.rst`` to ``runs/slice-final-7.rst`` and ``runs/rebuild-2.rst``). They rest on the typical-only SRAM views and are estimates.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
