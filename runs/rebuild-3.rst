@@ -1,0 +1,79 @@
+rebuild-3: SRAM check derate and the scan enable's port path, from an empty build folder
+========================================================================================
+
+Two constraints checked less than the specification says sign-off checks, and this run builds both levels anew with them mended:
+
+- The SRAMs' setup and hold times now take the 10% derate of their typical-only views (``constraints/environment.tcl``). A ``-cell_delay`` derate reaches the delay arcs alone, so every SRAM setup and hold check had been held to the library's 50 ps. With ``set_timing_derate -late -cell_check 1.10`` and ``-early -cell_check 1.10`` on the ``fakeram*`` cells both read 55 ps, at both levels and in every mode.
+- ``scan_en`` is no longer held by case analysis in shift and capture (``constraints/acl_slice_shift.sdc``, ``constraints/acl_slice_capture.sdc``). A constant on the port removed its one path, into ``u_scan_enable_sample``, so its 300/0 ps budget never bound. The route and ECO stages of the slice time the path in func with the same budget from clk's mean arrival (``flow/acl_slice/route.tcl``, ``flow/acl_slice/eco.tcl``), since func holds ``scan_en`` low and their hold repairs see func alone. The sampler's clock pin takes the 16 ps of extra hold uncertainty that the key and scan input registers take.
+
+The other case values were read in every mode of both levels: ``test_mode`` is static in every mode, ``scan_en`` is low throughout func, and the phase buffers that func holds at 0 are internal pins whose ring is held clear while ``test_mode`` is low. None is an input that changes within its mode.
+
+The tree step's SRAM clock offset target stays at 42 ps; its reckoning now uses the derated hold (37 ps needed, 5 ps in hand).
+
+The machine had been replaced, and the build folder was empty. The flow ran stage by stage at 8 threads, the bank first (``make views LEVEL=acl_bank``) with the slice's synthesis beside it, then the slice. This machine ran the flow's stages about twice as fast as rebuild-2's.
+
+Bank
+----
+
+Stage times at 8 threads: synthesis 17 s, scan 8 s, floorplan 6 s, grid 59 s, placement 67 s, stitching 7 s, tree 109 s, routing 1757 s (17.7 GB), ECO 54 s, fill and GDS 125 s, 7 to 38 s for each view.
+
+::
+
+    [INFO FLW-0071] at global route: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+    [INFO FLW-0074] no router violations after detailed routing
+    [INFO FLW-0103] extracted, before the ECO: setup 20.4 ps (0 endpoints under 3 ps), hold 5.7 ps (0 under 3 ps)
+    [INFO FLW-0104] acl_bank ECO, extracted: setup 20.4 -> 20.4 ps, hold 5.7 -> 5.7 ps, 0 swaps
+
+The bank's own scripts on its final database (``make -k signoff-floorplan-acl_bank signoff-targets-acl_bank signoff-scan-acl_bank signoff-four_state-acl_bank``) passed::
+
+    PASS  utilization: 53.93% of 50385 um2 (target 54.0% +- 1.0)
+    PASS  slvt share: 170 of 24270 cells, 0.70% (at most 32.0%)
+    PASS  hold buffers: 1710 instances named hold*, 124.7 of 3637.8 um2, 3.43% of cell area (under 10.0%)
+    PASS  sram clock branches at FF: x up to 168.2 ps, 0 of 3960 register-to-sram pairs above 250 ps, ...
+    INFO  sram clock offset at FF: d from 20.7 ps, least at stride[11].u_stage.u_ram.u_macro from stride[11].u_stage.write_enable$_SDFF_PN0_/CLK
+    scan shift: 8 chains, 768 shifts, 333 port bits and 34914 flops checked, 0 mismatches
+    four state: 138 edges, 4 of 4 replies seen, 0 unknown
+
+The hold buffers grew from 1,587 (3.19% of cell area, rebuild-2) to 1,710 (3.43%) with the SRAMs' 55 ps hold.
+
+``signoff run signoff/acl_bank.toml --record -j 5`` (``make signoff-acl_bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5``) took 27 minutes beside the slice's grid stage::
+
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed, 809 s
+    PASS  drc          3 of 3 items passed, 1359 s
+    PASS  routing      6 of 6 items passed, 812 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acl_bank-func: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +19.7 ps at SS (``scan_in[1]`` to ``u_tail.group_index[7]/SI``, every mode; +18.1 ps in rebuild-2) and hold +5.7 ps at FF (``stride[11].u_stage.vector_out[234]`` to ``line[12].lane[1]/SI``, every mode; +5.4 ps). The drop is 0.270% (VDD) and 0.267% (VSS) at the functional workload, 0.318% in rebuild-2. ``make signoff-acl_bank-shift SIGNOFF_FLAGS=--record`` gave the shift workload's drop (0.106% VDD, 0.098% VSS, 544 s) and its power, 20.37 mW (20.31 mW in rebuild-2).
+
+The sign-off constraints carry the new derates: the effective SDC of each mode and corner holds ``set_timing_derate -cell_check -early 1.100000`` and ``-late 1.100000`` for each of the three SRAM cells. Sign-off's setup and hold reports list the five worst paths of each mode and corner, and in the bank none of them ends at an SRAM. One path into an SRAM pin was therefore reported with OpenSTA in OpenROAD on the sign-off run's own inputs (the final database, ``parasitics/SS.spef`` or ``FF.spef``, the Liberty files that its ``timing/func/SS/sta.tcl`` and ``FF/sta.tcl`` list, and ``constraints/acl_bank_func.sdc``), ``report_checks -to stride[0].u_stage.u_ram.u_macro/addr_in[0]``::
+
+    SS, max:   -55.0 1325.1   library setup time      647.2 slack (MET)    from head_address[0]
+    FF, min:    55.0  345.6   library hold time        12.4 slack (MET)    from head_address[0]
+
+Before the mend both checks read 50.0 ps.
+
+Slice
+-----
+
+Stage times at 8 threads: synthesis 16 s, scan 6 s, floorplan 8 s, grid 1042 s (11.8 GB), placement 186 s, stitching 14 s, tree 255 s, routing 6815 s (32.4 GB).
+
+The tree step balanced 114 groups from 748.5 to 817.3 ps at SS with 372 delay buffers and put the phases 593.3, 599.6, 598.6, 605.6 and 586.7 ps after clk at the muxes (top, bank 0 to bank 3), after 38 buffers.
+
+The scan enable's port path was timed on the tree step's database with placement estimates, in an OpenROAD session of its own for each case (not a flow stage):
+
+- func as signed off, ``scan_en`` held low: ``report_checks -from scan_en`` finds no path;
+- shift, with the new constraints (``scan_en`` free), at FF: hold -57.1 ps at ``u_scan_enable_sample.scan_enable_sample_q/D``, setup met, since the sampler's clock arrives about 54 ps after the top's mean and only the port's input buffer lies on the path;
+- func with the route stage's setting (``scan_en`` free, 300/0 ps from clk's mean arrival), at FF: hold -60.7 ps on the same path.
+
+So the path that the shift and capture constraints had removed would have missed hold by about 57 ps before hold repair, and the func setting of the route stage puts the same miss, 3.6 ps larger, before its hold repair.
+
+The route stage::
+
+    [INFO FLW-0092] bank scan inputs: hold from 5.4 ps, 112 delay buffers for 40 ps
+    [INFO FLW-0089] 128 registers capturing input ports take 16 ps more hold uncertainty
+    [INFO FLW-0097] 40 bank inputs over 120 ps of slew buffered at their pins
+    [INFO FLW-0093] setup at global route: 0.0 ps at the top's own endpoints, 0.0 ps at bank pins
+    [INFO FLW-0071] at global route: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+    [INFO FLW-0074] no router violations after detailed routing
