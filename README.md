@@ -4,61 +4,57 @@ An SRAM-based ingress ACL classifier slice in ASAP7 at 1.0625 GHz (941 ps). The 
 
 ![routed slice](runs/acl_slice_final.png)
 
-The routed slice of slice-final-7 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop in `runs/acl_slice_drop.png`.
+The routed slice of rebuild-3 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank of rebuild-3 (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop of rebuild-2 in `runs/acl_slice_drop.png`.
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s) and 8cae5a9 (795 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs. `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote the 154 files of rebuild-2's views and sign-off reports at 09588e6, and again at d554322 for release 1.0.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
 
-The bank's sign-off figures come from `signoff run signoff/acl_bank.toml --record` on bank-final-6 (scripts of d3799b1, unchanged by every later commit), which gave SIGNOFF PASS. The bank was rebuilt from an empty build folder twice since, in rebuild-1 at 3d00674 and in rebuild-2 by `make signoff` at 8e3b980, and each time sign-off passed with the same recorded figures. In rebuild-2 it also passed with the release bars (`signoff run signoff/acl_bank.toml --release`, 28 checks, record 20 of 20), and `make signoff` then ran it whole again with `--record`, which wrote bank-final-6's 18 figures unchanged.
+The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-3 (`runs/rebuild-3.rst`) built both levels on them from an empty build folder with the scripts of 7e1047a. Every figure measured before it was checked against 50 ps and without that path, so the table gives rebuild-3's figures, and marks where rebuild-3 has not measured one yet.
 
-The slice's figures come from rebuild-2, in which `make signoff` rebuilt both levels from an empty build folder (resumed on the same folder at 99b8058 and bf393b9) and ran the sign-off command whole on each level with `--record` (at 4820483 for the bank; at 302a2c9 for the slice's functional run, which had to be started again, and for both shift workloads). The databases are those of the scripts of 2fd8b91, which slice-final-7 and rebuild-1 built with the same route and ECO figures line for line. `runs/signoff.csv` holds the figures that these runs recorded. The flat-timing figures of slice-final-8 come from `make signoff-flat_timing` at 120d5c9 on that run's final slice and rebuild-2's bank.
+The bank's figures come from rebuild-3's `signoff run signoff/acl_bank.toml --record` (`make signoff-acl_bank SIGNOFF_FLAGS=--record`), which gave SIGNOFF PASS with 27 checks, and from the project's scripts on the same database. `runs/signoff.csv` holds the bank's figures of that run, and the slice's of rebuild-2 until rebuild-3's slice run records its own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 531 Mpps | 531.35 Mpps | bench workload run |
 | Key-to-result latency | at most 36 cycles | 33 cycles | bench, all twelve runs |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | bank-final-6; rebuild-2, sign-off --release |
-| Bank setup, every mode, SS | not negative | +18.1 ps | bank-final-6, sign-off |
-| Bank hold, every mode, FF | not negative | +5.4 ps | bank-final-6, sign-off |
-| Bank slew, capacitance | 0.32 ns | met | bank-final-6, sign-off |
-| Bank DRC, LVS, equivalence, routing | clean | clean | bank-final-6, sign-off |
-| Bank static drop, functional / shift workload | 0.6% | 0.318% / 0.108% | bank-final-6, sign-off |
-| Bank utilization | 54% | 53.91% (54 +- 1) | bank-final-6, project script |
-| Hold buffers | under 10% of cell area | 3.19% (bank), 5.89% (slice) | rebuild-2, project script |
-| SLVT share | at most 32% of cells | 0.72% (bank), 4.56% (slice) | rebuild-2, project script |
-| SRAM clock branch x at FF | at most 250 ps | 167.1 ps (bank); 228.3 ps (slice, 0 of 1,640 pairs over) | rebuild-2, project script |
-| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | rebuild-2, project script |
-| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | rebuild-2, project script |
-| Bank cells | about 21,000 | 17,088 synthesized, 24,139 final | bank-final-6 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check` |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rebuild-3, sign-off |
+| Bank setup, every mode, SS | not negative | +19.7 ps | rebuild-3, sign-off |
+| Bank hold, every mode, FF | not negative | +5.7 ps | rebuild-3, sign-off |
+| SRAM setup and hold times in sign-off | 10% over the typical 50 ps | 55.0 ps (bank, at `stride[0]` `addr_in[0]`, SS and FF) | rebuild-3, OpenSTA on sign-off's inputs |
+| Bank slew, capacitance | 0.32 ns | met | rebuild-3, sign-off |
+| Bank DRC, LVS, equivalence, routing | clean | clean | rebuild-3, sign-off |
+| Bank static drop, functional / shift workload | 0.6% | 0.270% / 0.106% | rebuild-3, sign-off |
+| Bank utilization | 54% | 53.93% (54 +- 1) | rebuild-3, project script |
+| Hold buffers | under 10% of cell area | 3.43% (bank); slice not yet measured | rebuild-3, project script |
+| SLVT share | at most 32% of cells | 0.70% (bank); slice not yet measured | rebuild-3, project script |
+| SRAM clock branch x at FF | at most 250 ps | 168.2 ps (bank); slice not yet measured | rebuild-3, project script |
+| Scan chains | flush through every chain | 8 chains (bank), 0 mismatches; slice not yet run | rebuild-3, project script |
+| Four-state run | no unknown control output after reset | 0 unknown (bank); slice not yet run | rebuild-3, project script |
+| Bank cells | about 21,000 | 17,088 synthesized, 24,270 final | rebuild-3, sign-off |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check`; rebuild-3, bank sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars (record 21 of 21) | rebuild-2, sign-off and sign-off --release |
-| Slice setup, func, SS | not negative | +3.5 ps (at an SRAM pin, estimate); +6.5 ps into `u_bank0` | rebuild-2, sign-off |
-| Slice setup, shift and capture, SS | not negative | +30.8 ps (into `u_bank0`) | rebuild-2, sign-off |
-| Slice hold, every mode, FF | not negative | +3.2 ps; +3.6 ps at SS | rebuild-2, sign-off |
-| Slice slew, clock slew | 0.32 ns, 60 ps at TT | met (electrical and clocks checks) | rebuild-2, sign-off |
-| Slice DRC, LVS, routing check | clean | clean (DRC on the 1,186 of 5,929 windows that the deck draws; LVS; the routing check over the whole die) | rebuild-2, sign-off |
-| Slice static drop, functional / shift workload | 1.8% | 0.90% / 0.28% (estimate) | rebuild-2, sign-off |
-| Slice floorplan: L, channels, SRAM columns, pin sides | as specified | every item met; channels 7.7 and 11.1 um | rebuild-2, project script |
-| Wiring over banks | vertical M7 only | none besides 756 shapes of pin access | rebuild-2, project script |
-| Flat timing, both netlists with their SPEFs | not negative | rebuild-2: func -4.1 ps of setup at SS on the port path `key_data[114]` to `u_ingress.discarded_q` (missed), all else met; slice-final-8: met in every mode at SS and FF, func +3.5 ps at SS (at an SRAM pin, estimate), shift and capture +27.9 ps across the boundary (within 3 ps of sign-off) | rebuild-2; slice-final-8, project script |
-| Drop of both levels at 1.25 times workload power | 3% | 1.52% (functional), 0.48% (shift) (estimates) | rebuild-2, project script |
+| Slice sign-off | SIGNOFF PASS | not yet run on rebuild-3 | rebuild-3 |
+| Slice setup, func, SS | not negative | +5.4 ps (flow's extraction after the ECO stage; sign-off not yet run) | rebuild-3, ECO stage |
+| Slice hold, every mode, FF | not negative | +2.7 ps in func, shift and capture (flow's extraction after the ECO stage; sign-off not yet run) | rebuild-3, ECO stage |
+| Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | not yet read in sign-off; -57.1 ps of hold at FF before hold repair (tree stage, placement estimates) | rebuild-3 |
+| Slice DRC, LVS, routing check, drop, floorplan, wiring over banks | as specified | not yet run on rebuild-3 | rebuild-3 |
+| Flat timing, both netlists with their SPEFs | not negative | not yet run on rebuild-3 | rebuild-3 |
+| Drop of both levels at 1.25 times workload power | 3% | not yet run on rebuild-3 | rebuild-3 |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off (bank-final-6, rebuild-1 and rebuild-2).
-
-The slice passes sign-off. In rebuild-2 its whole sign-off run on a database of the current scripts gave SIGNOFF PASS with 29 checks, DRC, LVS and the routing check among them (3 hours 48 minutes at `-j 8` on this machine, with the routing check the longest at 13,656 s and DRC at 10,726 s). Its setup is +3.5 ps at SS in func (at an SRAM pin, an estimate) and +30.8 ps in shift and capture, and its hold +3.2 ps at FF in every mode. The run with the release bars passed too (30 checks, record 21 of 21, 3 hours 34 minutes). The design as a whole is not signed off on one set of databases yet. On rebuild-2's, the flat timing misses one key port path (below). slice-final-8 (`runs/slice-final-8.rst`) took rebuild-2's routed slice through the ECO stage's input port round, fill and views: the flat timing passes there in every mode and corner (func +3.5 ps at SS, at an SRAM pin, an estimate), every project script passes on it, and its shift workload's drop is rebuild-2's. Its whole functional sign-off run (`--record`, `-j 12`) had passed 28 checks, DRC, LVS and ir among them, with rebuild-2's slack figures, and was in its routing check when this was written, so it gave no verdict: the second read of the die's strips at a 21 um tile, which was clean in rebuild-2, had given two markers on M3 in one strip (net `_04017_`) with 7 strips left.
-
-The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. After release 1.0 it also holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs. In rebuild-2 every one of them passed on both final databases except the flat timing.
+Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off on the current constraints (rebuild-3).
 
 Open:
-- Flat timing (`signoff/pending`, row `flat-timing`) on the signed-off databases of rebuild-2 misses one path: `key_data[114]` to `u_ingress.discarded_q`, -4.1 ps of setup at SS in func, which the slice's sign-off run reads at +12.2 ps. The port budgets count from the mean clock arrival at the registers: sign-off takes it over the top's registers, since the banks are timing models there, and the flat run over every register. At SS the slice has 1,934 top registers at a mean clock arrival of 814.6 ps and 23,340 bank registers at 834.2 ps, so the flat count gives the input paths 19.6 ps less, and this path's capture register is early (726.7 ps). The ECO stage's input port round (0f8e738) holds the input port paths to that lag; in slice-final-8 it swapped one cell on this path (`_12174_`, AND3x1 from RVT to LVT), sign-off reads the path at +31.6 ps, and the flat timing passes. The row stays until a whole sign-off run of slice-final-8's database gives its verdict; then release 1.0's successor can be made from it (release bars and hand-off).
+- The slice's sign-off on rebuild-3. Its flow has run to GDS on the current constraints and scripts: no router violations, and after the ECO stage the flow's own extraction reads setup +5.4 ps at SS and hold +2.7 ps at FF in func, shift and capture. Its whole sign-off run, its shift workload, its project scripts, the flat timing and the drop totals on rebuild-3 have not ended at this commit. Until they pass, the design is not signed off on the current constraints, and the pending row `flat-timing` stays.
+- `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes.
+
+The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. It holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). Its scripts and the route stage's all run in every build; no earlier ECO or metal change stands outside the flow. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
 
 ## Releases
 
-Release 1.0 is commit d554322, made from rebuild-2 (`runs/rebuild-2.rst`), whose `make signoff` built both levels from an empty build folder. Both levels give SIGNOFF PASS with the release bars: the bank in 28 checks and the slice in 30, and each record check finds every figure of `runs/signoff.csv` again (20 of 20 and 21 of 21). The design is not signed off, because the flat timing misses one path by -4.1 ps of setup at SS in func (`key_data[114]` to `u_ingress.discarded_q`, see Status), which sign-off reads at +12.2 ps. Every other one of the project's scripts passes. Its hand-off is what `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote at d554322: 154 files with their manifest, the slice's abstract cut to its L among them. The SRAM figures are estimates, since the macros have typical views alone.
+Release 1.0 is commit d554322, made from rebuild-2 (`runs/rebuild-2.rst`), whose `make signoff` built both levels from an empty build folder. Both levels give SIGNOFF PASS with the release bars: the bank in 28 checks and the slice in 30, and each record check finds every figure of `runs/signoff.csv` again (20 of 20 and 21 of 21). The design is not signed off, because the flat timing misses one path by -4.1 ps of setup at SS in func (`key_data[114]` to `u_ingress.discarded_q`, see Status), which sign-off reads at +12.2 ps. Every other one of the project's scripts passes. Its hand-off is what `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote at d554322: 154 files with their manifest, the slice's abstract cut to its L among them. The SRAM figures are estimates, since the macros have typical views alone. Its constraints held every SRAM setup and hold check to the library's 50 ps and did not time `scan_en` into `u_scan_enable_sample` in shift and capture, which the current constraints do (250f6d4).
 
 ## Use
 
