@@ -259,3 +259,14 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - 13,082 before fill
      - not read
      - `slice-final-8.rst`
+   * - rebuild-3
+     - both
+     - both levels from an empty build folder on the constraints of 250f6d4 (SRAM setup and hold at 55 ps, ``scan_en`` free in shift and capture), stage by stage; bank: SIGNOFF PASS, 27 checks; slice: to GDS and views, its sign-off run not ended at the record's commit
+     - bank +19.7 (sign-off); slice +5.4 (flow's extraction after the ECO stage)
+     - bank 0 (sign-off); slice 0 (flow)
+     - bank +5.7 (sign-off); slice +2.7 at FF, every mode (flow's extraction after the ECO stage)
+     - 0
+     - bank: DRC, LVS and routing check clean (sign-off); slice: router 0 violations, sign-off not ended
+     - bank 24,270; slice not read
+     - bank 53.93%
+     - `rebuild-3.rst`
