@@ -75,14 +75,16 @@ utl::info FLW 44 "$flop_count scan flops on [dict keys $domains]"
 
 # synchronizer first stages
 # no chain may end on the first stage of a synchronizer, which would then drive a scan output
-# and carry the asynchronous input out of the block
+# and carry the asynchronous input out of the block; the database escapes the brackets of a
+# name, so names are matched with the escapes taken out
 set first_stages {}
 foreach entry $flops {
   set name [[lindex $entry 0] getName]
-  if {[string match {*synchronizer_q?0?*} $name]} {
+  if {[string match {*synchronizer_q\[0\]*} [string map {\\ {}} $name]]} {
     lappend first_stages $name
   }
 }
+utl::info FLW 49 "[llength $first_stages] synchronizer first stages kept off the chain ends"
 
 # scan ports and their place on the edge
 set ports {}
@@ -124,6 +126,9 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
 }
 set chains {}
 foreach port [lsort -real -index 1 $ports] stripe $stripes {
+  if {[lsearch -exact $first_stages [[lindex $stripe end] getName]] >= 0} {
+    utl::error FLW 50 "a chain ends on the synchronizer first stage [[lindex $stripe end] getName]"
+  }
   dict set chains [lindex $port 0] $stripe
 }
 
