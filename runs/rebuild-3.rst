@@ -77,3 +77,49 @@ The route stage::
     [INFO FLW-0093] setup at global route: 0.0 ps at the top's own endpoints, 0.0 ps at bank pins
     [INFO FLW-0071] at global route: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
     [INFO FLW-0074] no router violations after detailed routing
+
+The ECO stage (2857 s, 32.0 GB)::
+
+    [INFO FLW-0103] extracted, before the ECO: setup -6.7 ps (4 endpoints under 3 ps), hold -20.8 ps (3 under 3 ps)
+    [INFO FLW-0154] input port paths at SS: the banks' registers trail the reference pin u_enc_dport.root[7]$_DFFE_PP_/CLK by 16.7 ps; worst 13.3 -> 33.3 ps (-3.5 -> 16.5 counted from the banks), 1 -> 0 endpoints under 19.7 ps, 1 swaps
+    [INFO FLW-0116] test-mode hold: 1 registers took up to 0.0 ps of extra hold uncertainty, 0 swaps, 1 endpoints left under 3 ps with it
+    [INFO FLW-0116] shift at fast: hold -10.5 -> -10.5 ps, 1 -> 1 endpoints under 0 ps
+    [INFO FLW-0140] hold buffer: u_broadcast.repeater_valid_q[3]$_SDFF_PN0_/SI, func hold -10.5 -> -0.2 ps, setup 758.5 -> 737.3 ps (estimate on the new nets)
+    [INFO FLW-0140] ECO buffers: 1 inserted (0 on phase nets), 0 router violations after the ECO's detailed routing
+    [INFO FLW-0140] after the hold buffers, shift at fast: hold 2.7 ps, 0 endpoints under 0 ps
+    [INFO FLW-0104] acl_slice ECO, extracted: setup -6.7 -> 5.4 ps, hold -20.8 -> 2.7 ps, 18 swaps
+
+No phase took a delay buffer (setup into ``u_bank0`` at SS 144.2 ps in the test modes). The one endpoint under 0 ps in every mode was a scan path between two broadcast registers, which took a BUFx2 at its pin. The ``scan_en`` path did not appear among the test-mode endpoints under the 3 ps margin. Fill and GDS took 916 s (14.7 GB), and the views were written after it.
+
+The slice's own scripts on its final database (``make -k signoff-floorplan-acl_slice signoff-targets-acl_slice signoff-scan-acl_slice signoff-four_state-acl_slice``) passed::
+
+    PASS  bank channels: 7.668 um left of u_bank0, 11.124, 11.124, 11.124 um between banks (at most 12.0)
+    PASS  slvt share: 469 of 12834 cells, 3.65% (at most 32.0%)
+    PASS  hold buffers: 1395 instances named hold*, 101.7 of 1855.9 um2, 5.48% of cell area (under 10.0%)
+    PASS  wiring over banks: 0 shapes over a bank that are not vertical M7 wires or pin access (756 shapes reach a bank pin)
+    PASS  sram clock branches at FF: x up to 124.8 ps, 0 of 1640 register-to-sram pairs above 250 ps, ...
+    INFO  sram clock offset at FF: d from 58.0 ps, least at u_enc_dport.engine[0].u_engine.u_ram.u_macro from u_enc_dport.queue_value[6]$_DFFE_PP_/CLK
+    scan shift: 36 chains, 768 shifts, 2492 port bits and 151152 flops checked, 0 mismatches
+    four state: 146 edges, 5 of 5 replies seen, 0 unknown
+
+The flat timing (``make signoff-flat_timing``) on both final netlists with the sign-off run's SPEFs passed in every mode and corner::
+
+    mode     corner    setup   across   inside     hold   across   inside  result
+    func     slow       5.4     34.4     28.1      8.3     28.9     15.9  pass
+    shift    slow     123.8    123.8   3844.8      7.7    939.9     15.9  pass
+    capture  slow     123.8    123.8   3844.8      7.7    939.9     15.9  pass
+    func     fast     263.7    365.9    398.1      2.7     38.1      5.7  pass
+    shift    fast     450.1    450.1   4260.1      2.7    941.5      5.7  pass
+    capture  fast     450.1    450.1   4260.1      2.7    941.5      5.7  pass
+
+Slice sign-off
+~~~~~~~~~~~~~~
+
+``make signoff-acl_slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=11`` started at 08:01. Its timing checks passed (slack 54 of 54, electrical, clocks, sdc, constrained, exceptions, corners), and its reports read setup +5.4 ps at SS in func, at ``u_enc_sport.engine[1].u_engine.u_ram.u_macro`` (an SRAM input pin, whose report reads ``-0.0550 library setup time``), and +121.4 ps at SS in shift and capture; hold +2.7 ps at FF in every mode. The crossings check failed::
+
+    FAIL  crossings    7 of 8 items passed, 83 s
+            fail reset/rst_n: rst_n to u_reset_sync.synchronizer_q[0]: stage 1 of 2 (u_reset_sync.synchronizer_q[0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[32], u_reset_sync.synchronizer_q[1]
+
+The stitching stage had put the reset synchronizer's first stage last in the top's chain 32 (position 478 of 479), so its output drives ``scan_out[32]``. The stage has a guard that moves a first stage off a chain's end, but it matched the names with a pattern that the database's escaped brackets (``synchronizer_q\[0\]``) never meet, so it had never moved anything: in rebuild-2 and earlier the first stage lay inside a chain by the order of the flops. The guard now matches the names with the escapes taken out and stops the stage if a chain still ends on a first stage (38ad79f). On a copy of this run's placed database the mended stage reports ``1 synchronizer first stages kept off the chain ends`` and puts the stage at position 477 of 479. With the move taken out of a copy of the script, the stage stops with ``FLW-0050 a chain ends on the synchronizer first stage``.
+
+This layout therefore cannot pass sign-off. The run was left to go on, at a lower priority, for what its other checks show; the slice's shift workload run was stopped. Both levels were started again from an empty build folder at 38ad79f (rebuild-4, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``).
