@@ -261,12 +261,23 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - `slice-final-8.rst`
    * - rebuild-3
      - both
-     - both levels from an empty build folder on the constraints of 250f6d4 (SRAM setup and hold at 55 ps, ``scan_en`` free in shift and capture), stage by stage; bank: SIGNOFF PASS, 27 checks; slice: to GDS and views, its sign-off run not ended at the record's commit
-     - bank +19.7 (sign-off); slice +5.4 (flow's extraction after the ECO stage)
-     - bank 0 (sign-off); slice 0 (flow)
-     - bank +5.7 (sign-off); slice +2.7 at FF, every mode (flow's extraction after the ECO stage)
+     - both levels from an empty build folder on the constraints of 250f6d4 (SRAM setup and hold at 55 ps, ``scan_en`` free in shift and capture), stage by stage; bank: SIGNOFF PASS, 27 checks; slice: timing met in sign-off and flat, every project script passes, but sign-off's crossings check fails (a scan chain ends on the reset synchronizer's first stage)
+     - bank +19.7; slice +5.4 in func, +121.4 in shift and capture (sign-off)
+     - bank 0; slice 0 (sign-off)
+     - bank +5.7; slice +2.7 at FF, every mode (sign-off)
      - 0
-     - bank: DRC, LVS and routing check clean (sign-off); slice: router 0 violations, sign-off not ended
-     - bank 24,270; slice not read
+     - bank: DRC, LVS and routing check clean (sign-off); slice: router 0 violations, DRC, LVS and routing check not read at the record's commit
+     - bank 24,270; slice 12,834 before fill
      - bank 53.93%
      - `rebuild-3.rst`
+   * - rebuild-4
+     - both
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 38ad79f (stitching keeps the synchronizer's first stage off the chain ends) with an empty build folder; under way at the record's commit
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - `rebuild-3.rst` (last section)

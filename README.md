@@ -12,7 +12,7 @@ Each figure names the run that made it (see `runs/index.rst`). SRAM timing and p
 
 The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-3 (`runs/rebuild-3.rst`) built both levels on them from an empty build folder with the scripts of 7e1047a. Every figure measured before it was checked against 50 ps and without that path, so the table gives rebuild-3's figures, and marks where rebuild-3 has not measured one yet.
 
-The bank's figures come from rebuild-3's `signoff run signoff/acl_bank.toml --record` (`make signoff-acl_bank SIGNOFF_FLAGS=--record`), which gave SIGNOFF PASS with 27 checks, and from the project's scripts on the same database. `runs/signoff.csv` holds the bank's figures of that run, and the slice's of rebuild-2 until rebuild-3's slice run records its own.
+The bank's figures come from rebuild-3's `signoff run signoff/acl_bank.toml --record` (`make signoff-acl_bank SIGNOFF_FLAGS=--record`), which gave SIGNOFF PASS with 27 checks, and from the project's scripts on the same database. `runs/signoff.csv` holds the bank's figures of that run, and the slice's of rebuild-2 until a slice run on the current constraints passes and records its own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,25 +21,26 @@ The bank's figures come from rebuild-3's `signoff run signoff/acl_bank.toml --re
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rebuild-3, sign-off |
 | Bank setup, every mode, SS | not negative | +19.7 ps | rebuild-3, sign-off |
 | Bank hold, every mode, FF | not negative | +5.7 ps | rebuild-3, sign-off |
-| SRAM setup and hold times in sign-off | 10% over the typical 50 ps | 55.0 ps (bank, at `stride[0]` `addr_in[0]`, SS and FF) | rebuild-3, OpenSTA on sign-off's inputs |
+| SRAM setup and hold times in sign-off | 10% over the typical 50 ps | 55.0 ps: the slice's sign-off report at its worst func path (SS, an encoder SRAM pin); the bank at `stride[0]` `addr_in[0]`, SS and FF | rebuild-3, sign-off; OpenSTA on sign-off's inputs |
 | Bank slew, capacitance | 0.32 ns | met | rebuild-3, sign-off |
 | Bank DRC, LVS, equivalence, routing | clean | clean | rebuild-3, sign-off |
 | Bank static drop, functional / shift workload | 0.6% | 0.270% / 0.106% | rebuild-3, sign-off |
 | Bank utilization | 54% | 53.93% (54 +- 1) | rebuild-3, project script |
-| Hold buffers | under 10% of cell area | 3.43% (bank); slice not yet measured | rebuild-3, project script |
-| SLVT share | at most 32% of cells | 0.70% (bank); slice not yet measured | rebuild-3, project script |
-| SRAM clock branch x at FF | at most 250 ps | 168.2 ps (bank); slice not yet measured | rebuild-3, project script |
-| Scan chains | flush through every chain | 8 chains (bank), 0 mismatches; slice not yet run | rebuild-3, project script |
-| Four-state run | no unknown control output after reset | 0 unknown (bank); slice not yet run | rebuild-3, project script |
+| Hold buffers | under 10% of cell area | 3.43% (bank), 5.48% (slice) | rebuild-3, project script |
+| SLVT share | at most 32% of cells | 0.70% (bank), 3.65% (slice) | rebuild-3, project script |
+| SRAM clock branch x at FF | at most 250 ps | 168.2 ps (bank); 124.8 ps (slice, 0 of 1,640 pairs over) | rebuild-3, project script |
+| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | rebuild-3, project script |
+| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | rebuild-3, project script |
 | Bank cells | about 21,000 | 17,088 synthesized, 24,270 final | rebuild-3, sign-off |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check`; rebuild-3, bank sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice sign-off | SIGNOFF PASS | not yet run on rebuild-3 | rebuild-3 |
-| Slice setup, func, SS | not negative | +5.4 ps (flow's extraction after the ECO stage; sign-off not yet run) | rebuild-3, ECO stage |
-| Slice hold, every mode, FF | not negative | +2.7 ps in func, shift and capture (flow's extraction after the ECO stage; sign-off not yet run) | rebuild-3, ECO stage |
+| Slice sign-off | SIGNOFF PASS | not met on rebuild-3: crossings fails (a scan chain ends on the reset synchronizer's first stage, see Status); rebuild-4 started at 38ad79f | rebuild-3, sign-off |
+| Slice setup, func, SS | not negative | +5.4 ps (at an SRAM pin, estimate); +121.4 ps in shift and capture | rebuild-3, sign-off slack check |
+| Slice hold, every mode, FF | not negative | +2.7 ps | rebuild-3, sign-off slack check |
 | Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | not yet read in sign-off; -57.1 ps of hold at FF before hold repair (tree stage, placement estimates) | rebuild-3 |
-| Slice DRC, LVS, routing check, drop, floorplan, wiring over banks | as specified | not yet run on rebuild-3 | rebuild-3 |
-| Flat timing, both netlists with their SPEFs | not negative | not yet run on rebuild-3 | rebuild-3 |
+| Slice floorplan: L, channels, SRAM columns, pin sides; wiring over banks | as specified | every item met; channels 7.7 and 11.1 um; none over banks besides 756 shapes of pin access | rebuild-3, project script |
+| Slice DRC, LVS, routing check, drop | as specified | not read on rebuild-3 at this commit | rebuild-3 |
+| Flat timing, both netlists with their SPEFs | not negative | met in every mode and corner: func setup +5.4 ps at SS, hold +2.7 ps at FF; shift and capture +123.8 ps at SS | rebuild-3, project script |
 | Drop of both levels at 1.25 times workload power | 3% | not yet run on rebuild-3 | rebuild-3 |
 
 ## Status
@@ -47,7 +48,8 @@ The bank's figures come from rebuild-3's `signoff run signoff/acl_bank.toml --re
 Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off on the current constraints (rebuild-3).
 
 Open:
-- The slice's sign-off on rebuild-3. Its flow has run to GDS on the current constraints and scripts: no router violations, and after the ECO stage the flow's own extraction reads setup +5.4 ps at SS and hold +2.7 ps at FF in func, shift and capture. Its whole sign-off run, its shift workload, its project scripts, the flat timing and the drop totals on rebuild-3 have not ended at this commit. Until they pass, the design is not signed off on the current constraints, and the pending row `flat-timing` stays.
+- The slice's sign-off. rebuild-3's slice met timing in sign-off's slack check at every mode and corner (setup +5.4 ps, hold +2.7 ps), every project script and the flat timing, but its crossings check failed: the stitching stage had ended the top's chain 32 on the reset synchronizer's first stage, so that stage drives `scan_out[32]`. The stage's guard against that had matched no name, since the database escapes brackets; it is mended (38ad79f), and rebuild-4, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, was under way at this commit. Until it passes, the design is not signed off on the current constraints.
+- The slice's `scan_en` path into `u_scan_enable_sample` in sign-off's shift and capture timing, and the drop of both levels at 1.25 times workload power, wait for rebuild-4.
 - `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes.
 
 The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. It holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). Its scripts and the route stage's all run in every build; no earlier ECO or metal change stands outside the flow. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
