@@ -122,4 +122,11 @@ Slice sign-off
 
 The stitching stage had put the reset synchronizer's first stage last in the top's chain 32 (position 478 of 479), so its output drives ``scan_out[32]``. The stage has a guard that moves a first stage off a chain's end, but it matched the names with a pattern that the database's escaped brackets (``synchronizer_q\[0\]``) never meet, so it had never moved anything: in rebuild-2 and earlier the first stage lay inside a chain by the order of the flops. The guard now matches the names with the escapes taken out and stops the stage if a chain still ends on a first stage (38ad79f). On a copy of this run's placed database the mended stage reports ``1 synchronizer first stages kept off the chain ends`` and puts the stage at position 477 of 479. With the move taken out of a copy of the script, the stage stops with ``FLW-0050 a chain ends on the synchronizer first stage``.
 
-This layout therefore cannot pass sign-off. The run was left to go on, at a lower priority, for what its other checks show; the slice's shift workload run was stopped. Both levels were started again from an empty build folder at 38ad79f (rebuild-4, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``).
+This layout therefore cannot pass sign-off. The run was left to go on at a lower priority for what its other checks show, and the slice's shift workload run was stopped. It was stopped at 09:09, beside rebuild-4's bank routing, when the machine had 8 GB of memory left, with only its routing check unfinished. By then it had passed::
+
+    PASS  lvs          7 of 7 items passed, 1862 s
+    PASS  ir           2 of 2 items passed, 2494 s
+    PASS  drc          3 of 3 items passed, 4041 s
+            note: the deck ran on 1186 of the die's 5929 windows; --seed draws others
+
+The drop at the functional workload was 0.90% (VDD, 5.91 mV) and 0.84% (VSS), as in rebuild-2. It recorded no figure. Both levels were started again from an empty build folder at 38ad79f (rebuild-4, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``).
