@@ -122,6 +122,15 @@ Slice sign-off
 
 The stitching stage had put the reset synchronizer's first stage last in the top's chain 32 (position 478 of 479), so its output drives ``scan_out[32]``. The stage has a guard that moves a first stage off a chain's end, but it matched the names with a pattern that the database's escaped brackets (``synchronizer_q\[0\]``) never meet, so it had never moved anything: in rebuild-2 and earlier the first stage lay inside a chain by the order of the flops. The guard now matches the names with the escapes taken out and stops the stage if a chain still ends on a first stage (38ad79f). On a copy of this run's placed database the mended stage reports ``1 synchronizer first stages kept off the chain ends`` and puts the stage at position 477 of 479. With the move taken out of a copy of the script, the stage stops with ``FLW-0050 a chain ends on the synchronizer first stage``.
 
+Sign-off's setup and hold reports list the five worst paths of each mode and corner, and the ``scan_en`` path is not among them in shift or capture. It was reported with OpenSTA in OpenROAD on the sign-off run's own inputs for each mode and corner (the final database, the run's ``parasitics/SS.spef`` or ``FF.spef``, the Liberty files that its ``timing/MODE/CORNER/sta.tcl`` lists, and ``constraints/acl_slice_MODE.sdc``), ``report_checks -from scan_en``, endpoint ``u_scan_enable_sample.scan_enable_sample_q/D`` in every case::
+
+    shift    SS  setup +4328.6 ps   hold +91.9 ps (library hold 18.3 ps)
+    shift    FF  setup +4500.3 ps   hold +23.6 ps (library hold 11.4 ps)
+    capture  SS  setup +4328.6 ps   hold +91.9 ps
+    capture  FF  setup +4500.3 ps   hold +23.6 ps
+
+Before the mend both modes reported no path from ``scan_en`` (tree stage, above). The same way, an SRAM hold path at FF in func reads ``55.0 library hold time`` (``u_enc_sport.engine[1].u_engine.node[4]`` into its SRAM, +118.0 ps).
+
 This layout therefore cannot pass sign-off. The run was left to go on at a lower priority for what its other checks show, and the slice's shift workload run was stopped. It was stopped at 09:09, beside rebuild-4's bank routing, when the machine had 8 GB of memory left, with only its routing check unfinished. By then it had passed::
 
     PASS  lvs          7 of 7 items passed, 1862 s

@@ -8,7 +8,7 @@ The routed slice of rebuild-3 before fill, an L in a square of 761.4 um: the fou
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s) and 0da02ba (397 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
 
 The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-3 (`runs/rebuild-3.rst`) built both levels on them from an empty build folder with the scripts of 7e1047a. Every figure measured before it was checked against 50 ps and without that path, so the table gives rebuild-3's figures, and marks where rebuild-3 has not measured one yet.
 
@@ -37,7 +37,7 @@ The bank's figures come from rebuild-3's `signoff run signoff/acl_bank.toml --re
 | Slice sign-off | SIGNOFF PASS | not met on rebuild-3: crossings fails (a scan chain ends on the reset synchronizer's first stage, see Status); rebuild-4 started at 38ad79f | rebuild-3, sign-off |
 | Slice setup, func, SS | not negative | +5.4 ps (at an SRAM pin, estimate); +121.4 ps in shift and capture | rebuild-3, sign-off slack check |
 | Slice hold, every mode, FF | not negative | +2.7 ps | rebuild-3, sign-off slack check |
-| Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | not yet read in sign-off; -57.1 ps of hold at FF before hold repair (tree stage, placement estimates) | rebuild-3 |
+| Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | hold +23.6 ps at FF, +91.9 ps at SS; setup +4,328.6 ps at SS (-57.1 ps of hold at FF before hold repair, tree stage) | rebuild-3, OpenSTA on sign-off's inputs |
 | Slice floorplan: L, channels, SRAM columns, pin sides; wiring over banks | as specified | every item met; channels 7.7 and 11.1 um; none over banks besides 756 shapes of pin access | rebuild-3, project script |
 | Slice DRC, LVS, routing check, drop | as specified | not read on rebuild-3 at this commit | rebuild-3 |
 | Flat timing, both netlists with their SPEFs | not negative | met in every mode and corner: func setup +5.4 ps at SS, hold +2.7 ps at FF; shift and capture +123.8 ps at SS | rebuild-3, project script |
@@ -49,7 +49,7 @@ Closed: the specification and interface, the reference model, the full RTL (froz
 
 Open:
 - The slice's sign-off. rebuild-3's slice met timing in sign-off's slack check at every mode and corner (setup +5.4 ps, hold +2.7 ps), every project script and the flat timing, but its crossings check failed: the stitching stage had ended the top's chain 32 on the reset synchronizer's first stage, so that stage drives `scan_out[32]`. The stage's guard against that had matched no name, since the database escapes brackets; it is mended (38ad79f), and rebuild-4, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, was under way at this commit. Until it passes, the design is not signed off on the current constraints.
-- The slice's `scan_en` path into `u_scan_enable_sample` in sign-off's shift and capture timing, and the drop of both levels at 1.25 times workload power, wait for rebuild-4.
+- The drop of both levels at 1.25 times workload power and the slice's shift-workload drop wait for rebuild-4. The slice's `scan_en` path is not among the five worst paths that sign-off's reports list, so its slack comes from OpenSTA on the sign-off run's inputs.
 - `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes.
 
 The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. It holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). Its scripts and the route stage's all run in every build; no earlier ECO or metal change stands outside the flow. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
