@@ -39,7 +39,7 @@ The bank's figures come from rebuild-3's `signoff run signoff/acl_bank.toml --re
 | Slice hold, every mode, FF | not negative | +2.7 ps | rebuild-3, sign-off slack check |
 | Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | hold +23.6 ps at FF, +91.9 ps at SS; setup +4,328.6 ps at SS (-57.1 ps of hold at FF before hold repair, tree stage) | rebuild-3, OpenSTA on sign-off's inputs |
 | Slice floorplan: L, channels, SRAM columns, pin sides; wiring over banks | as specified | every item met; channels 7.7 and 11.1 um; none over banks besides 756 shapes of pin access | rebuild-3, project script |
-| Slice DRC, LVS, routing check, drop | as specified | not read on rebuild-3 at this commit | rebuild-3 |
+| Slice DRC, LVS, drop (functional workload) | clean; 1.8% | DRC clean on the 1,186 of 5,929 windows that the deck draws; LVS clean; 0.90% (estimate). The routing check did not end: the run was stopped for memory, after crossings had failed | rebuild-3, sign-off |
 | Flat timing, both netlists with their SPEFs | not negative | met in every mode and corner: func setup +5.4 ps at SS, hold +2.7 ps at FF; shift and capture +123.8 ps at SS | rebuild-3, project script |
 | Drop of both levels at 1.25 times workload power | 3% | not yet run on rebuild-3 | rebuild-3 |
 
