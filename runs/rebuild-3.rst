@@ -138,4 +138,4 @@ This layout therefore cannot pass sign-off. The run was left to go on at a lower
     PASS  drc          3 of 3 items passed, 4041 s
             note: the deck ran on 1186 of the die's 5929 windows; --seed draws others
 
-The drop at the functional workload was 0.90% (VDD, 5.91 mV) and 0.84% (VSS), as in rebuild-2. It recorded no figure. Both levels were started again from an empty build folder at 38ad79f (rebuild-4, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``).
+The drop at the functional workload was 0.90% (VDD, 5.91 mV) and 0.84% (VSS), as in rebuild-2. It recorded no figure. Both levels were started again from an empty build folder at 38ad79f (rebuild-4, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``). By 09:41 rebuild-4's bank had reached its views with rebuild-3's route and ECO lines (setup 20.4 ps, hold 5.7 ps after extraction, 0 swaps), and the slice was in its grid stage.
