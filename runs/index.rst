@@ -272,12 +272,12 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - `rebuild-3.rst`
    * - rebuild-4
      - both
-     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 38ad79f (stitching keeps the synchronizer's first stage off the chain ends) with an empty build folder; under way at the record's commit
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - `rebuild-3.rst` (last section)
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 38ad79f (stitching keeps the synchronizer's first stage off the chain ends) with an empty build folder; bank: SIGNOFF PASS, 27 checks, rebuild-3's figures; slice: SIGNOFF FAIL, 28 checks passed, crossings among them, and the routing check failed on 3 router violations at the key pins
+     - bank +19.7; slice +5.3 in func, +142.6 in shift and capture (sign-off)
+     - bank 0; slice 0 (sign-off)
+     - bank +5.7; slice +0.8 at SS and +1.0 at FF in func, +2.1 at FF in shift and capture (sign-off)
+     - 0
+     - bank: DRC, LVS and routing check clean; slice: DRC (1,186 of 5,929 windows) and LVS clean, 3 M4 spacing violations between ``key_data[11]``, ``key_data[67]`` and the die's edge at the notch (router and sign-off)
+     - bank 24,270; slice 12,836 before fill
+     - bank 53.93%
+     - `rebuild-4.rst`
