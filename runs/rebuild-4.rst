@@ -116,3 +116,5 @@ The floorplan, scan shift and four-state scripts passed at both levels, and the 
     PROBLEM hold slack -2.1 ps (scan_in[32] -> u_merge.gen_capture[0].captured_index_q[0]$_DFF_P_/SI)
 
 The path runs from ``scan_in[32]`` through its port buffer and two repeaters into the scan input of a top register. Sign-off reads it at +0.8 ps at SS and +1.0 ps at FF, counted from ``u_slot_delay.gen_entry[4].record_q[17]/CLK``; the flat run counts the minimum input delay from ``u_bank2/lane_write[3].used.staging_lane[9]/CLK``, whose early arrival at SS is 711.1 ps. The path lies in the top, so the 2.9 ps between the two figures is the difference between the references' early arrivals. The ECO stage holds the input port paths to the banks' lag in setup (``FLW-0154``) and not in hold.
+
+``make signoff`` ended at 15:20 with ``signoff: 13 passed, 2 failed or open``: the slice's sign-off run and the flat timing. ``.ci/run`` passed 7 of 7 on a clean clone of 80c58e0, the record's first commit, with an empty HOME.
