@@ -92,6 +92,8 @@ The check reads the routed nets back and runs the router's own rule check in str
 
 The key pins stand on M4 along the notch's vertical inner edge at a pitch of 0.336 um (``key_data[11]`` at y = 385.248 to 385.272 um, x = 507.516 to 507.600 um). Each violation is an M4 wire end on a neighbouring track (``key_data[11]`` 0.144 um above its own pin, and 6.6 um further up; ``key_data[67]``, whose pin is on M5 on the horizontal inner edge, at y = 384.672 um), 61 nm from the edge, which the router holds to M4's spacing as an obstruction.
 
+The final DEF shows the cause. Both nets climb to M5 on the vertical track at x = 507.516 um, the inner end of the key pins, 84 nm inside the edge: ``key_data[11]`` leaves its pin on M4, steps one track up on M3 and M4, and runs on that M5 track from y = 385.404 to 391.164 um; ``key_data[67]`` comes down from its M5 pin, runs on M4 to the same track and on it from y = 379.788 to 384.684 um. Each VIA45 on that track lands an M4 end 61 nm from the edge, one of them at each marker. A route that keeps M5 off the outermost track along the notch's vertical inner edge, and M4 off the outermost track along its horizontal inner edge, removes that case; it has not been run.
+
 On a copy of the ECO stage's database, in an OpenROAD session of its own at 4 threads (not a flow stage), both nets were taken off their wires between ``global_route -start_incremental`` and ``-end_incremental`` and routed again with ``detailed_route -droute_end_iter 7``. The router's first pass reached 10% with 2 violations in 55 s and then stood there for 12 minutes while the session grew to 21.8 GB, and it was stopped. That way does not mend it as it stands.
 
 The project's scripts ran on the final databases, in ``make signoff`` and beside it with the same targets (``make -k signoff-flat_timing signoff-ir_total-shift signoff-floorplan-... OWN_DIR=...``), and ``tests/ir_total/check_ir.py`` once the slice's run had ended::

@@ -52,7 +52,7 @@ The bank's figures come from rebuild-4's `signoff run signoff/acl_bank.toml --re
 Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off on the current constraints (rebuild-4).
 
 Open:
-- The slice's sign-off. In rebuild-4 the slice passes every sign-off check but routing: crossings now passes, timing meets at every mode and corner (setup +5.3 ps, hold +0.8 ps), and DRC, LVS and the drop pass. The routing check fails on three M4 spacing violations that the route stage's detailed router left, and did not clear in its last four passes: wire ends of `key_data[11]` and `key_data[67]` 61 nm inside the die's edge at the notch, beside the key pins (rebuild-3's route had none). The ECO stage's incremental route kept those wires, since it had not touched the two nets. On a copy of the ECO's database, taking the two nets off their wires and routing them again did not converge: the router's first pass stood at 10% for 12 minutes while its memory grew to 22 GB, and the session was stopped. The mend is not yet chosen. Until a slice run passes, the design is not signed off on the current constraints.
+- The slice's sign-off. In rebuild-4 the slice passes every sign-off check but routing: crossings now passes, timing meets at every mode and corner (setup +5.3 ps, hold +0.8 ps), and DRC, LVS and the drop pass. The routing check fails on three M4 spacing violations that the route stage's detailed router left, and did not clear in its last four passes: wire ends of `key_data[11]` and `key_data[67]` 61 nm inside the die's edge at the notch, beside the key pins (rebuild-3's route had none). The ECO stage's incremental route kept those wires, since it had not touched the two nets. On a copy of the ECO's database, taking the two nets off their wires and routing them again did not converge: the router's first pass stood at 10% for 12 minutes while its memory grew to 22 GB, and the session was stopped. Both nets use the M5 track at the key pins' inner end, 84 nm inside the edge, whose VIA45s land M4 ends 61 nm from it (`runs/rebuild-4.rst`); keeping M5 off that track along the vertical inner edge, and M4 off the outermost track along the horizontal one, is the mend in view, not yet run. Until a slice run passes, the design is not signed off on the current constraints.
 - Flat timing misses hold in func at SS by -2.1 ps, from `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, which sign-off reads at +0.8 ps. The flat run counts the input's minimum delay from a bank register (`u_bank2/lane_write[3].used.staging_lane[9]`, early arrival 711.1 ps at SS), and sign-off from a top register (`u_slot_delay.gen_entry[4].record_q[17]`); the 2.9 ps between the two figures is the difference between the two references' early arrivals, since the path lies in the top. The ECO stage holds input port paths to the banks' lag in setup alone (`flow/acl_slice/eco.tcl`), not in hold.
 - The slice's `scan_en` path is not among the five worst paths that sign-off's reports list, so its slack comes from OpenSTA on the sign-off run's inputs.
 - `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes.
