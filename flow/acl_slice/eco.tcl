@@ -137,6 +137,39 @@ set port_line [format "input port paths at SS: the banks' registers trail the re
   [expr {[llength $swaps] - $port_swaps_before}]]
 utl::info FLW 154 $port_line
 
+# input port paths in hold against the whole slice's reference
+# Timed flat, the input ports' minimum delays count from the register nearest the whole slice's
+# mean arrival, and in rebuild-4 that register's early arrival at SS
+# (u_bank2/lane_write[3].used.staging_lane[9]/CLK, 711.1 ps) came 2.9 ps before that of the top's
+# own reference, so scan_in[32] into u_merge.gen_capture[0].captured_index_q[0]/SI met hold here
+# and in sign-off (+0.8 ps) and read -2.1 ps flat (tests/flat_timing). The banks' views give
+# their registers' late arrivals at SS and early ones at FF, not the early ones at SS, so the lead
+# can't be counted here as the setup rounds above count the lag; instead the top's registers that
+# capture an input port take 5.0 ps more hold uncertainty at their clock pins (the 2.9 ps and 2.1
+# to spare) through the hold swaps of the test-mode step below and the choice of hold buffers.
+set port_hold_extra 5.0
+set port_hold_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} {
+    utl::error FLW 155 "no clock pin on [get_full_name $cell], which captures an input port"
+  }
+  dict set port_hold_pins [get_full_name $clock_pin] 1
+}
+if {[dict size $port_hold_pins] == 0} {
+  utl::error FLW 156 "no register of the top captures an input port"
+}
+proc port_hold_uncertainty {extra} {
+  foreach name [dict keys $::port_hold_pins] {
+    set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $extra}] [sta::find_pin $name]
+  }
+}
+
 # hold in the test modes
 # Shift and capture count the key and scan inputs from shift_top's mean arrival, and sign-off read
 # 14 such port paths 3.1 to 5.3 ps better in func than in shift and capture at FF, where they
@@ -240,6 +273,13 @@ dict for {endpoint entries} $mode_before {
     }
   }
 }
+set mode_extra_pins [dict size $extra_pins]
+set mode_extra_most [tcl::mathfunc::max 0.0 {*}[dict values $extra_pins]]
+foreach name [dict keys $port_hold_pins] {
+  if {![dict exists $extra_pins $name] || [dict get $extra_pins $name] < $port_hold_extra} {
+    dict set extra_pins $name $port_hold_extra
+  }
+}
 dict for {name extra} $extra_pins {
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $extra}] [sta::find_pin $name]
 }
@@ -256,8 +296,8 @@ dict for {name extra} $extra_pins {
 
 # the second timing, with every swap
 set mode_after [mode_hold after 0.0]
-set mode_lines [list [format "test-mode hold: %d registers took up to %.1f ps of extra hold uncertainty, %d swaps, %d endpoints left under %.0f ps with it" \
-  [dict size $extra_pins] [tcl::mathfunc::max 0.0 {*}[dict values $extra_pins]] \
+set mode_lines [list [format "test-mode hold: %d registers took up to %.1f ps of extra hold uncertainty, %d registers capturing input ports at least %.1f ps, %d swaps, %d endpoints left under %.0f ps with it" \
+  $mode_extra_pins $mode_extra_most [dict size $port_hold_pins] $port_hold_extra \
   [expr {[llength $swaps] - $mode_swaps_before}] $mode_hold_left $hold_margin]]
 set mode_lines [linsert $mode_lines 0 $port_line]
 foreach mode $mode_modes {

@@ -124,11 +124,15 @@ proc mode_misses {results} {
   return [dict keys $names]
 }
 
+# func misses are chosen with the input-port allowance of the ECO hook at the registers that
+# capture an input port
 set buffer_endpoints [mode_misses $mode_after]
+port_hold_uncertainty $port_hold_extra
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0.0] {
   lappend buffer_endpoints [get_full_name [get_property $path endpoint]]
 }
+port_hold_uncertainty 0.0
 set buffer_endpoints [lsort -unique $buffer_endpoints]
 set phase_total [tcl::mathop::+ {*}[dict values $phase_counts]]
 

@@ -19,7 +19,16 @@ set dbu [$block getDbUnitsPerMicron]
 # the route stage and sign-off's routing check reported). M2 and M3 are therefore obstructed in a
 # strip of 0.2 um inside each edge of the L. The strip lies in the two-row margin, outside the
 # rows, and leaves M4 and M5 free, which the key, result and scan pins use.
+# The router then met the same miss one layer up: two key nets climbed to M5 on the vertical
+# track 84 nm inside the notch's vertical inner edge, the key pins' inner end, and each VIA45 there
+# landed an M4 end 61 nm from the edge, three M4 spacing misses that its seven passes and the ECO's
+# routing kept (rebuild-4, key_data[11] and key_data[67]). The cross layer of each edge is
+# therefore obstructed too, M5 along the vertical edges and M4 along the horizontal ones, in a
+# strip of 0.1 um, which takes the tracks within 84 nm of the edge (M4 and M5 have a 48 nm pitch)
+# and puts the nearest via landing 109 nm or more inside it. A pin of the edge stands on the
+# edge's own layer, M4 on a vertical edge and M5 on a horizontal one, and is reached along it.
 set edge_keep_out 0.2
+set cross_keep_out 0.1
 set outline [[$block getDieAreaPolygon] getPoints]
 set points {}
 for {set index 0} {$index < [$outline size]} {incr index} {
@@ -35,31 +44,64 @@ foreach p $points q [concat [lrange $points 1 end] [list [lindex $points 0]]] {
   set twice_area [expr {$twice_area + [lindex $p 0] * [lindex $q 1] - [lindex $q 0] * [lindex $p 1]}]
 }
 set inward [expr {$twice_area > 0 ? 1 : -1}]
+# the strip of a given depth inside the edge from (x0, y0) to (x1, y1)
+proc edge_strip {x0 y0 x1 y1 depth} {
+  if {$y0 == $y1} {
+    # horizontal edge: the interior is above it when it runs in +x
+    set side [expr {($x1 > $x0 ? 1 : -1) * $::inward}]
+    return [list [expr {min($x0, $x1)}] [expr {min($y0, $y0 + $side * $depth)}] \
+      [expr {max($x0, $x1)}] [expr {max($y0, $y0 + $side * $depth)}]]
+  }
+  # vertical edge: the interior is to the left of it when it runs in +y
+  set side [expr {($y1 > $y0 ? -1 : 1) * $::inward}]
+  return [list [expr {min($x0, $x0 + $side * $depth)}] [expr {min($y0, $y1)}] \
+    [expr {max($x0, $x0 + $side * $depth)}] [expr {max($y0, $y1)}]]
+}
+# the pins' shapes by layer, which no keep-out may cover
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      dict lappend pin_boxes [[$pin_box getTechLayer] getName] \
+        [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    }
+  }
+}
 set depth [expr {round($edge_keep_out * $dbu)}]
+set cross_depth [expr {round($cross_keep_out * $dbu)}]
 set keep_outs 0
+set cross_keep_outs 0
 foreach p $points q [concat [lrange $points 1 end] [list [lindex $points 0]]] {
   lassign $p x0 y0
   lassign $q x1 y1
   if {$y0 == $y1} {
-    # horizontal edge: the interior is above it when it runs in +x
-    set side [expr {($x1 > $x0 ? 1 : -1) * $inward}]
-    set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y0 + $side * $depth)}] \
-      [expr {max($x0, $x1)}] [expr {max($y0, $y0 + $side * $depth)}]]
+    set cross_layer M4
   } elseif {$x0 == $x1} {
-    # vertical edge: the interior is to the left of it when it runs in +y
-    set side [expr {($y1 > $y0 ? -1 : 1) * $inward}]
-    set box [list [expr {min($x0, $x0 + $side * $depth)}] [expr {min($y0, $y1)}] \
-      [expr {max($x0, $x0 + $side * $depth)}] [expr {max($y0, $y1)}]]
+    set cross_layer M5
   } else {
     utl::error FLW 117 "die edge from ($x0, $y0) to ($x1, $y1) is not axis-parallel"
   }
-  foreach layer {M2 M3} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
-    incr keep_outs
+  foreach {layers strip_depth} [list {M2 M3} $depth $cross_layer $cross_depth] {
+    set box [edge_strip $x0 $y0 $x1 $y1 $strip_depth]
+    lassign $box bx0 by0 bx1 by1
+    foreach layer $layers {
+      foreach pin_box [expr {[dict exists $pin_boxes $layer] ? [dict get $pin_boxes $layer] : {}}] {
+        lassign $pin_box px0 py0 px1 py1
+        if {$px0 < $bx1 && $bx0 < $px1 && $py0 < $by1 && $by0 < $py1} {
+          utl::error FLW 119 "the $layer keep-out ($box) along the die edge from ($x0, $y0) to ($x1, $y1) covers a pin ($pin_box)"
+        }
+      }
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+      if {$layer eq $cross_layer} {
+        incr cross_keep_outs
+      } else {
+        incr keep_outs
+      }
+    }
   }
 }
-utl::info FLW 118 [format "%d die edges, %d routing keep-outs of %.1f um on M2 and M3" \
-  [llength $points] $keep_outs $edge_keep_out]
+utl::info FLW 118 [format "%d die edges, %d routing keep-outs of %.1f um on M2 and M3, %d of %.1f um on M5 (vertical edges) and M4 (horizontal edges)" \
+  [llength $points] $keep_outs $edge_keep_out $cross_keep_outs $cross_keep_out]
 set output_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acl_bank"} {
