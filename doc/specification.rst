@@ -370,7 +370,7 @@ A bank has 3,960 SRAM input pins (15 macros of 6 address, 256 data, chip enable 
 
 At FF, with 5% derate on the branches that are not common, 8 ps hold uncertainty and the macro's hold of 55 ps after its derate, the hold check at an SRAM input with offset d reads 0.95 (d + x + c) ≥ 1.05 x + 55 + 8, where c is the fastest clock-to-output of a driving flop (35 to 50 ps). The offset must therefore be at least (55 + 8 - 0.95 c + 0.1 x) / 0.95 ps, and x enters only through the derate, at about 0.1 ps of offset for each picosecond. Where the tree gives less offset, hold repair pads the SRAM input.
 
-The budget for x is 250 ps at FF. It follows from the least offset that the trees give. At x = 250 ps and c = 35 ps the hold check asks an offset of at least 57.6 ps. In rebuild-3 and rebuild-4 the slice's tree gives at least 58.0 ps at FF on every one of its 1,640 register-to-SRAM pairs, with x up to 124.8 ps, and the bank's at least 20.7 ps with x up to 168.2 ps, so the bank's SRAM inputs meet hold partly through hold buffers. In setup the first step pays the offset and the same derate on x at SS, where both are larger than at FF. That cost is not derived here but timed by sign-off, whose setup at every SRAM pin decides it. The budget was first 50 ps, which the routed bank missed on 112 of 3,960 pairs (the address and enable registers outside each macro's leaf net), and then 200 ps, which the slice's tree missed on 168 of its 1,640 pairs, up to 228.3 ps at one encoder SRAM whose clock the tree takes from another branch. With the SRAM setup and hold times at 55 ps the hold buffers are 3.43% (bank) and 5.49% (slice) of the cell area, and sign-off's setup and hold meet at every SRAM pin in every mode and at every corner in the bank and in the slice's slack check (rebuild-4). The measured x, offsets and hold-buffer shares are in the run records (``runs/slice-final-4.rst`` to ``runs/slice-final-7.rst``, ``runs/rebuild-2.rst`` to ``runs/rebuild-4.rst``). They rest on the typical-only SRAM views and are estimates.
+The budget for x is 250 ps at FF. It follows from the least offset that the trees give. At x = 250 ps and c = 35 ps the hold check asks an offset of at least 57.6 ps. In rebuild-3 and rebuild-4 the slice's tree gives at least 58.0 ps at FF on every one of its 1,640 register-to-SRAM pairs, and in rebuild-5 at least 58.8 ps, with x up to 124.8 ps, and the bank's at least 20.7 ps with x up to 168.2 ps, so the bank's SRAM inputs meet hold partly through hold buffers. In setup the first step pays the offset and the same derate on x at SS, where both are larger than at FF. That cost is not derived here but timed by sign-off, whose setup at every SRAM pin decides it. The budget was first 50 ps, which the routed bank missed on 112 of 3,960 pairs (the address and enable registers outside each macro's leaf net), and then 200 ps, which the slice's tree missed on 168 of its 1,640 pairs, up to 228.3 ps at one encoder SRAM whose clock the tree takes from another branch. With the SRAM setup and hold times at 55 ps the hold buffers are 3.43% (bank) and 5.49% (slice) of the cell area, and sign-off's setup and hold meet at every SRAM pin in every mode and at every corner in the bank and in the slice's slack check (rebuild-4 and rebuild-5). The measured x, offsets and hold-buffer shares are in the run records (``runs/slice-final-4.rst`` to ``runs/slice-final-7.rst``, ``runs/rebuild-2.rst`` to ``runs/rebuild-5.rst``). They rest on the typical-only SRAM views and are estimates.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

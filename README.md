@@ -4,60 +4,60 @@ An SRAM-based ingress ACL classifier slice in ASAP7 at 1.0625 GHz (941 ps). The 
 
 ![routed slice](runs/acl_slice_final.png)
 
-The routed slice of rebuild-3 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank of rebuild-3 (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop of rebuild-2 in `runs/acl_slice_drop.png`.
+The routed slice of rebuild-5 before fill, an L in a square of 761.4 um: the four banks on the left, the encoder SRAMs in a column 50 um left of the notch's inner edge, and the action SRAMs under the notch. Cells are coloured by unit, with the clock wires drawn over them. The routed bank of rebuild-3 (71.8 x 713.3 um) is drawn the same way in `runs/acl_bank_final.png`, and the slice's static drop of rebuild-2 in `runs/acl_slice_drop.png`.
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s) and 80c58e0 (about 340 s, beside rebuild-4's last scripts), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s), 80c58e0 (about 340 s, beside rebuild-4's last scripts) and 3f340c3 (374 s, beside rebuild-5's bank flow), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
 
-The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-4 (`runs/rebuild-4.rst`) is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, on those constraints, and the table gives its figures. Every figure measured before rebuild-3 was checked against 50 ps and without that path.
+The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-4 (`runs/rebuild-4.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, on those constraints. rebuild-5 (`runs/rebuild-5.rst`) built both levels again from an empty build folder at 3f340c3, whose slice route keeps M5 and M4 off the die's edges beside the M2 and M3 strips and whose slice ECO holds the input ports in hold against an earlier flat reference, and ran the targets of `make signoff` one by one; the table gives its figures. Every figure measured before rebuild-3 was checked against 50 ps and without that path.
 
-The bank's figures come from rebuild-4's `signoff run signoff/acl_bank.toml --record`, which gave SIGNOFF PASS with 27 checks and every figure of rebuild-3 again, and from the project's scripts on the same database. `runs/signoff.csv` holds the figures that rebuild-4's `--record` runs wrote for both levels; the slice's come from a run that failed its routing check alone.
+The bank's figures come from rebuild-5's `signoff run signoff/acl_bank.toml --record`, which gave SIGNOFF PASS with 27 checks and every figure of rebuild-3 and rebuild-4 again, and from the project's scripts on the same database. `runs/signoff.csv` holds the bank's figures of rebuild-5's `--record` run, equal to rebuild-4's, and the slice's of rebuild-4's run, which failed its routing check alone: rebuild-5's slice run had not ended when this record was made, and a run writes its figures at its end.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 531 Mpps | 531.35 Mpps | bench workload run |
 | Key-to-result latency | at most 36 cycles | 33 cycles | bench, all twelve runs |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rebuild-4, sign-off |
-| Bank setup, every mode, SS | not negative | +19.7 ps | rebuild-4, sign-off |
-| Bank hold, every mode, FF | not negative | +5.7 ps | rebuild-4, sign-off |
-| SRAM setup and hold times in sign-off | 10% over the typical 50 ps | 55.0 ps: the slice's sign-off report at its worst func path (SS, an encoder SRAM pin), and OpenSTA on the slice's sign-off inputs at FF; the bank at `stride[0]` `addr_in[0]`, SS and FF (rebuild-3) | rebuild-4, sign-off; OpenSTA on sign-off's inputs |
-| Bank slew, capacitance | 0.32 ns | met | rebuild-4, sign-off |
-| Bank DRC, LVS, equivalence, routing | clean | clean | rebuild-4, sign-off |
-| Bank static drop, functional / shift workload | 0.6% | 0.270% / 0.106% (estimates) | rebuild-4, sign-off |
-| Bank utilization | 54% | 53.93% (54 +- 1) | rebuild-4, project script |
-| Hold buffers | under 10% of cell area | 3.43% (bank), 5.49% (slice) | rebuild-4, project script |
-| SLVT share | at most 32% of cells | 0.70% (bank), 3.64% (slice) | rebuild-4, project script |
-| SRAM clock branch x at FF | at most 250 ps | 168.2 ps (bank); 124.8 ps (slice, 0 of 1,640 pairs over) | rebuild-4, project script |
-| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | rebuild-4, project script |
-| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | rebuild-4, project script |
-| Bank cells | about 21,000 | 17,088 synthesized, 24,270 final | rebuild-4, sign-off |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check`; rebuild-4, bank sign-off |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rebuild-5, sign-off |
+| Bank setup, every mode, SS | not negative | +19.7 ps | rebuild-5, sign-off |
+| Bank hold, every mode, FF | not negative | +5.7 ps | rebuild-5, sign-off |
+| SRAM setup and hold times in sign-off | 10% over the typical 50 ps | 55.0 ps: the slice's sign-off report at its worst func path (SS, an encoder SRAM pin), and OpenSTA on the slice's sign-off inputs at FF (hold into the same SRAM); the bank at `stride[0]` `addr_in[0]`, SS and FF (rebuild-3) | rebuild-5, sign-off; OpenSTA on sign-off's inputs |
+| Bank slew, capacitance | 0.32 ns | met | rebuild-5, sign-off |
+| Bank DRC, LVS, equivalence, routing | clean | clean | rebuild-5, sign-off |
+| Bank static drop, functional / shift workload | 0.6% | 0.270% / 0.106% (estimates) | rebuild-5, sign-off |
+| Bank utilization | 54% | 53.93% (54 +- 1) | rebuild-5, project script |
+| Hold buffers | under 10% of cell area | 3.43% (bank), 5.49% (slice) | rebuild-5, project script |
+| SLVT share | at most 32% of cells | 0.70% (bank), 3.65% (slice) | rebuild-5, project script |
+| SRAM clock branch x at FF | at most 250 ps | 168.2 ps (bank); 124.8 ps (slice, 0 of 1,640 pairs over) | rebuild-5, project script |
+| Scan chains | flush through every chain | 8 chains (bank), 36 chains (slice with banks), 0 mismatches | rebuild-5, project script |
+| Four-state run | no unknown control output after reset | 0 unknown (bank, slice with banks) | rebuild-5, project script |
+| Bank cells | about 21,000 | 17,088 synthesized, 24,270 final | rebuild-5, sign-off |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check`; rebuild-5, bank sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice sign-off | SIGNOFF PASS | not met: the routing check fails on three router violations at the key pins (see Status); every other check passes | rebuild-4, sign-off |
-| Slice crossings | pass | pass: no scan chain ends on a synchronizer's first stage | rebuild-4, sign-off |
-| Slice setup, SS | not negative | +5.3 ps in func (at an SRAM pin, estimate); +142.6 ps in shift and capture | rebuild-4, sign-off slack check |
-| Slice hold, every mode, FF and SS | not negative | +0.8 ps (func, SS), +1.0 ps (func, FF), +2.1 ps (shift and capture, FF) | rebuild-4, sign-off slack check |
-| Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | hold +23.2 ps at FF, +93.1 ps at SS; setup +4,330.0 ps at SS | rebuild-4, OpenSTA on sign-off's inputs |
-| Slice floorplan: L, channels, SRAM columns, pin sides; wiring over banks | as specified | every item met; channels 7.7 and 11.1 um; none over banks besides 756 shapes of pin access | rebuild-4, project script |
-| Slice DRC, LVS | clean | DRC clean on the 1,186 of 5,929 windows that the deck draws; LVS clean | rebuild-4, sign-off |
-| Slice routing check | clean | 3 M4 spacing violations between `key_data[11]`, `key_data[67]` and the die's edge at the notch | rebuild-4, sign-off |
-| Slice static drop, functional / shift workload | 1.8% | 0.899% / 0.286% (estimates) | rebuild-4, sign-off |
-| Drop of both levels at 1.25 times workload power, shift | 3% | 0.49% (estimate) | rebuild-4, project script |
-| Drop of both levels at 1.25 times workload power, functional | 3% | 1.46% (estimate) | rebuild-4, project script |
-| Flat timing, both netlists with their SPEFs | not negative | not met: func at SS, hold -2.1 ps from `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, which sign-off reads at +0.8 ps; every other mode and corner met (func setup +5.3 ps at SS) | rebuild-4, project script |
+| Slice sign-off | SIGNOFF PASS | not reached: rebuild-5's run passed its first 26 checks, and its routing check had not ended when this record was made (see Status) | rebuild-5, sign-off |
+| Slice crossings | pass | pass: no scan chain ends on a synchronizer's first stage | rebuild-5, sign-off |
+| Slice setup, SS | not negative | +5.1 ps in func (at an SRAM pin, estimate); +145.9 ps in shift and capture | rebuild-5, sign-off slack check |
+| Slice hold, every mode, FF and SS | not negative | +1.3 ps at FF and +16.2 ps at SS in every mode | rebuild-5, sign-off slack check |
+| Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | hold +22.1 ps at FF, +96.4 ps at SS; setup +4,332.7 ps at SS | rebuild-5, OpenSTA on sign-off's inputs |
+| Slice floorplan: L, channels, SRAM columns, pin sides; wiring over banks | as specified | every item met; channels 7.7 and 11.1 um; none over banks besides 756 shapes of pin access | rebuild-5, project script |
+| Slice DRC, LVS | clean | DRC clean on the 1,186 of 5,929 windows that the deck draws; LVS clean | rebuild-5, sign-off |
+| Slice routing check | clean | not ended at this record: the strips of the first width gave no marker at the key pins (rebuild-4's three are gone) and 14 markers on M2 and M3 in two strips, which the strips of the other widths judge; the router and the ECO's router left 0 violations | rebuild-5, sign-off (part run); flow |
+| Slice static drop, functional / shift workload | 1.8% | 0.899% / 0.288% (estimates) | rebuild-5, sign-off |
+| Drop of both levels at 1.25 times workload power, shift | 3% | 0.49% (estimate) | rebuild-5, project script |
+| Drop of both levels at 1.25 times workload power, functional | 3% | 1.46% (estimate) in rebuild-4; not run on rebuild-5, whose slice run had not written its report (its drop, 0.899%, equals rebuild-4's) | rebuild-4, project script |
+| Flat timing, both netlists with their SPEFs | not negative | met in every mode and corner: func setup +5.1 ps at SS (at an SRAM pin), hold +15.9 ps at SS and +1.3 ps at FF; `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, rebuild-4's miss, now has a hold buffer | rebuild-5, project script |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off on the current constraints (rebuild-4).
+Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off on the current constraints (rebuild-5, as in rebuild-4). The flat timing passes in every mode and corner on rebuild-5's slice and bank (func setup +5.1 ps at SS, hold +1.3 ps at FF): the input port allowance of the slice's ECO stage put a hold buffer on rebuild-4's miss, `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, which sign-off now reads at +32.6 ps at SS and +17.9 ps at FF.
 
 Open:
-- The slice's sign-off. In rebuild-4 the slice passes every sign-off check but routing: crossings now passes, timing meets at every mode and corner (setup +5.3 ps, hold +0.8 ps), and DRC, LVS and the drop pass. The routing check fails on three M4 spacing violations that the route stage's detailed router left, and did not clear in its last four passes: wire ends of `key_data[11]` and `key_data[67]` 61 nm inside the die's edge at the notch, beside the key pins (rebuild-3's route had none). The ECO stage's incremental route kept those wires, since it had not touched the two nets. On a copy of the ECO's database, taking the two nets off their wires and routing them again did not converge: the router's first pass stood at 10% for 12 minutes while its memory grew to 22 GB, and the session was stopped. Both nets use the M5 track at the key pins' inner end, 84 nm inside the edge, whose VIA45s land M4 ends 61 nm from it (`runs/rebuild-4.rst`); keeping M5 off that track along the vertical inner edge, and M4 off the outermost track along the horizontal one, is the mend in view, not yet run. Until a slice run passes, the design is not signed off on the current constraints.
-- Flat timing misses hold in func at SS by -2.1 ps, from `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, which sign-off reads at +0.8 ps. The flat run counts the input's minimum delay from a bank register (`u_bank2/lane_write[3].used.staging_lane[9]`, early arrival 711.1 ps at SS), and sign-off from a top register (`u_slot_delay.gen_entry[4].record_q[17]`); the 2.9 ps between the two figures is the difference between the two references' early arrivals, since the path lies in the top. The ECO stage holds input port paths to the banks' lag in setup alone (`flow/acl_slice/eco.tcl`), not in hold.
+- The slice's sign-off. rebuild-5's slice run (`runs/rebuild-5.rst`) passed every check that ended before this record: crossings, slack (setup +5.1 ps at SS, hold +1.3 ps at FF), LVS, DRC, the drop and 21 more. Its routing check, the one that failed in rebuild-4, checks the routed nets in strips one after another, and had run the 16 strips of its first width (17 um) when the record was made. They gave no marker at the key pins, where rebuild-4 had its three, and 14 markers on M2 and M3 in two strips of the top's logic (`net5490` at x = 331.3 um; `_00239_` and `_00540_` near x = 429 to 440 um), which the check judges against its strips of the other widths, as it did the single-strip markers of rebuild-4 that did not stand. The route stage's detailed router and the ECO's left no violation with the edge keep-outs. The run was stopped with the session, before its routing check, its last checks and its `--record` had ended, so the slice has no verdict on the current constraints and is not signed off; the next step is the slice's sign-off run on this build (2 h 2 min in rebuild-4, most of it the routing check), or `make signoff` from a clean checkout (rebuild-5's stages and the runs that ended took about 5 h 30 min).
+- The drop of both levels at 1.25 times the functional workload's power was not run on rebuild-5, since it reads the slice run's report; the slice's drop equals rebuild-4's, whose sum was 1.46%.
 - The slice's `scan_en` path is not among the five worst paths that sign-off's reports list, so its slack comes from OpenSTA on the sign-off run's inputs.
 - `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes.
 
-The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. It holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). Its scripts and the route stage's all run in every build; no earlier ECO or metal change stands outside the flow. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
+The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. It holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). In hold it gives the top's registers that capture an input port 5.0 ps more uncertainty in its test-mode swaps and its choice of hold buffers, so that those paths hold against a flat reference that arrives up to 2.9 ps earlier than the top's. The slice's route stage keeps M2 and M3 out of 0.2 um strips along every die edge, M5 out of 0.1 um along the vertical edges and M4 along the horizontal ones, so that no via lands a wire end closer to the edge than the router's spacing (`flow/acl_slice/route.tcl`). Its scripts and the route stage's all run in every build; no earlier ECO or metal change stands outside the flow. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
 
 ## Releases
 
