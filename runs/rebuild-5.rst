@@ -117,7 +117,7 @@ Strip, x in um      Markers
 560.3 to the edge   0 (4 strips)
 =================== ========
 
-rebuild-4's three M4 spacing violations at ``key_data[11]`` and ``key_data[67]`` stood in the strip of the key pins at both of the widths it had reached; here that strip has none. The markers of single strips are judged by the check against its strips of the other widths, as in rebuild-4, whose single-strip markers on M2 and M3 did not stand. The strips of 21 um had begun.
+rebuild-4's three M4 spacing violations at ``key_data[11]`` and ``key_data[67]`` stood in the strip of the key pins at both of the widths it had reached; here that strip has none. The markers of single strips are judged by the check against its strips of the other widths, as in rebuild-4, whose single-strip markers on M2 and M3 did not stand. At 23:35 the strips of 21 um had reached x = 375.6 um, and their first five gave no marker, the strip from 303.4 to 351.1 um with ``net5490`` among them.
 
 The session ended its runs before the routing check, the checks after it and the ``--record`` step had ended, so this run gives no verdict and wrote no figures: the slice's rows of ``runs/signoff.csv`` are still rebuild-4's. The sign-off run took 2 h 2 min to the end of its routing check in rebuild-4 at 8 jobs; here its other checks had ended after 67 minutes at 12 jobs.
 
@@ -151,4 +151,4 @@ The flat timing passed in every mode and corner::
 
 The picture ``runs/acl_slice_final.png`` is ``make picture LEVEL=acl_slice`` on this run's ECO database.
 
-``.ci/run`` passed 7 of 7 on a clean clone of 3f340c3 with an empty HOME in 374 s, beside the bank's routing.
+``.ci/run`` passed 7 of 7 on clean clones of 3f340c3 (374 s, beside the bank's routing) and 7c4f5ba, this record's first commit (357 s, beside the routing check), with an empty HOME.

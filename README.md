@@ -8,7 +8,7 @@ The routed slice of rebuild-5 before fill, an L in a square of 761.4 um: the fou
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s), 80c58e0 (about 340 s, beside rebuild-4's last scripts) and 3f340c3 (374 s, beside rebuild-5's bank flow), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s), 80c58e0 (about 340 s, beside rebuild-4's last scripts) 3f340c3 (374 s, beside rebuild-5's bank flow) and 7c4f5ba (357 s, beside rebuild-5's routing check), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
 
 The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-4 (`runs/rebuild-4.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, on those constraints. rebuild-5 (`runs/rebuild-5.rst`) built both levels again from an empty build folder at 3f340c3, whose slice route keeps M5 and M4 off the die's edges beside the M2 and M3 strips and whose slice ECO holds the input ports in hold against an earlier flat reference, and ran the targets of `make signoff` one by one; the table gives its figures. Every figure measured before rebuild-3 was checked against 50 ps and without that path.
 
@@ -52,7 +52,7 @@ The bank's figures come from rebuild-5's `signoff run signoff/acl_bank.toml --re
 Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off on the current constraints (rebuild-5, as in rebuild-4). The flat timing passes in every mode and corner on rebuild-5's slice and bank (func setup +5.1 ps at SS, hold +1.3 ps at FF): the input port allowance of the slice's ECO stage put a hold buffer on rebuild-4's miss, `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, which sign-off now reads at +32.6 ps at SS and +17.9 ps at FF.
 
 Open:
-- The slice's sign-off. rebuild-5's slice run (`runs/rebuild-5.rst`) passed every check that ended before this record: crossings, slack (setup +5.1 ps at SS, hold +1.3 ps at FF), LVS, DRC, the drop and 21 more. Its routing check, the one that failed in rebuild-4, checks the routed nets in strips one after another, and had run the 16 strips of its first width (17 um) when the record was made. They gave no marker at the key pins, where rebuild-4 had its three, and 14 markers on M2 and M3 in two strips of the top's logic (`net5490` at x = 331.3 um; `_00239_` and `_00540_` near x = 429 to 440 um), which the check judges against its strips of the other widths, as it did the single-strip markers of rebuild-4 that did not stand. The route stage's detailed router and the ECO's left no violation with the edge keep-outs. The run was stopped with the session, before its routing check, its last checks and its `--record` had ended, so the slice has no verdict on the current constraints and is not signed off; the next step is the slice's sign-off run on this build (2 h 2 min in rebuild-4, most of it the routing check), or `make signoff` from a clean checkout (rebuild-5's stages and the runs that ended took about 5 h 30 min).
+- The slice's sign-off. rebuild-5's slice run (`runs/rebuild-5.rst`) passed every check that ended before this record: crossings, slack (setup +5.1 ps at SS, hold +1.3 ps at FF), LVS, DRC, the drop and 21 more. Its routing check, the one that failed in rebuild-4, checks the routed nets in strips one after another, and had run the 16 strips of its first width (17 um) when the record was made. They gave no marker at the key pins, where rebuild-4 had its three, and 14 markers on M2 and M3 in two strips of the top's logic (`net5490` at x = 331.3 um; `_00239_` and `_00540_` near x = 429 to 440 um), which the check judges against its strips of the other widths, as it did the single-strip markers of rebuild-4 that did not stand; the first five strips of 21 um, to x = 375.6 um, gave none, `net5490`'s strip among them. The route stage's detailed router and the ECO's left no violation with the edge keep-outs. The run was stopped with the session, before its routing check, its last checks and its `--record` had ended, so the slice has no verdict on the current constraints and is not signed off; the next step is the slice's sign-off run on this build (2 h 2 min in rebuild-4, most of it the routing check), or `make signoff` from a clean checkout (rebuild-5's stages and the runs that ended took about 5 h 30 min).
 - The drop of both levels at 1.25 times the functional workload's power was not run on rebuild-5, since it reads the slice run's report; the slice's drop equals rebuild-4's, whose sum was 1.46%.
 - The slice's `scan_en` path is not among the five worst paths that sign-off's reports list, so its slack comes from OpenSTA on the sign-off run's inputs.
 - `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes.
