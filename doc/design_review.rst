@@ -66,7 +66,7 @@ The plan of the slice was reviewed before design work by working concrete cases 
      - One ``scan_en`` pin fed all five shift domains without a register, so it had no safe moment to change across the staggered phases. A change at 2.5 ns gave banks 2 and 3 one shift fewer than the top. Inside a bank ``scan_en`` travelled about 650 ps, plus buffering, to 5,700 flops.
      - high
      - ``scan_en`` is sampled on ``shift_top`` by an unscanned flop and again in each bank on its own phase, and the internal enable is ANDed with ``test_mode``. These paths are timed in the test modes.
-     - scan-enable unit bench (shift edges counted in each domain while ``scan_en`` changes at random points; the unsampled pin of the plan fails it), sign-off timing in shift and capture (met in the bank and in the slice's slack check, rebuild-5), flat timing of shift and capture at SS and FF (met, rebuild-5). The port path from ``scan_en`` into ``u_scan_enable_sample`` is timed in shift and capture at SS and FF, and the flow repairs its hold; on the slice's sign-off inputs it reads hold +22.1 ps at FF and +96.4 ps at SS, and setup +4,332.7 ps at SS (rebuild-5, ``runs/rebuild-5.rst``)
+     - scan-enable unit bench (shift edges counted in each domain while ``scan_en`` changes at random points; the unsampled pin of the plan fails it), sign-off timing in shift and capture (met in the bank and in the slice's slack check, rebuild-5), flat timing of shift and capture at SS and FF (met, rebuild-5). The port path from ``scan_en`` into ``u_scan_enable_sample`` is timed in shift and capture at SS and FF, and the flow repairs its hold; sign-off's endpoint table of the slice reads hold +22.1 ps at FF and +96.4 ps at SS, and setup +4,332.7 ps at SS (rebuild-5, ``runs/rebuild-5.rst``)
    * - R12
      - Ports timed by the divided shift clocks received neither the clock nor its phase at the boundary, and the ring's first edge after ``test_mode`` rose was not defined, so a scan controller had to guess the alignment.
      - medium

@@ -255,7 +255,7 @@ Not covered
 - RULES below 256, since the bench overrides no parameter.
 - Capture mode beyond the capture edges at each change of mode, and the contents of the scan chains. The scan shift simulation checks the chains' connections and order at zero delay, and sign-off's timing checks their timing.
 - Row read-back is a sample (four rows per stage and bank in the tables run, four more in the shift run). All rows are written, and searches reach the rest.
-- R7 to R10 concern timing, clock trees and area, and sign-off and the target scripts judge them. R9 and R10 are met. R7 and R8 are met in the bank (rebuild-5, SIGNOFF PASS, as in rebuild-4). On the slice of rebuild-5, sign-off's slack check meets setup and hold in every mode and at every corner, the flat timing passes in every mode and corner, and the targets script puts x inside the 250 ps budget (124.8 ps at FF); the slice's sign-off run had not ended its routing check when its record was made, so the slice is not signed off (README, Status).
+- R7 to R10 concern timing, clock trees and area, and sign-off and the target scripts judge them. R9 and R10 are met. R7 and R8 are met at both levels. In rebuild-5 the bank and the slice give SIGNOFF PASS, the flat timing passes in every mode and corner, and the targets script puts x inside the 250 ps budget (124.8 ps at FF).
 - The unit benches are outside the sign-off mutant check, which counts only benches that stay at the slice's ports. The survivors above therefore stay on its list.
 - Accesses in flight when ``clk`` stops for a change of ``test_mode``. *Interface* does not define them, so no run starts a test mode with slots in flight.
 - Scan data in the macro enable flops and in the encoders' write queues after a shift. With the chains unstitched the RTL flops keep functional values in shift, so no run shows the writes that scan data in those flops would make between the end of the shift and the reset.

@@ -283,12 +283,12 @@ One row for each flow run that decided something. Timing is at the slow corner (
      - `rebuild-4.rst`
    * - rebuild-5
      - both
-     - ``make finish views THREADS=8`` for each level from an empty build folder at 3f340c3 (slice route keeps M5 and M4 off the die's edges, slice ECO holds input ports in hold against an earlier flat reference), then the targets of ``make signoff`` one by one; bank: SIGNOFF PASS, 27 checks, rebuild-4's figures; slice: 26 checks passed, crossings, slack, LVS, DRC and drop among them, the routing check's first 16 strips gave no marker at the key pins, and the run was stopped with the session before its routing check ended
+     - ``make finish views THREADS=8`` for each level from an empty build folder at 3f340c3 (slice route keeps M5 and M4 off the die's edges, slice ECO holds input ports in hold against an earlier flat reference), then the targets of ``make signoff`` one by one; bank: SIGNOFF PASS, 27 checks, rebuild-4's figures; slice: SIGNOFF PASS, 29 checks, in a second run on the same build (the first was stopped during its routing check), routing check clean at the key pins; every project script passes
      - bank +19.7; slice +5.1 in func, +145.9 in shift and capture (sign-off)
      - bank 0; slice 0 (sign-off)
      - bank +5.7; slice +1.3 at FF and +16.2 at SS in every mode (sign-off)
      - 0
-     - bank: DRC, LVS and routing check clean; slice: router 0 violations after the route and ECO stages; DRC (1,186 of 5,929 windows) and LVS clean, routing check not ended
+     - bank: DRC, LVS and routing check clean; slice: router 0 violations after the route and ECO stages; DRC (1,186 of 5,929 windows), LVS and routing check clean
      - bank 24,270; slice 12,838 before fill
      - bank 53.93%
      - `rebuild-5.rst`

@@ -57,20 +57,51 @@ The second hold buffer is the input port allowance at work. The ECO's hold buffe
 Slice sign-off
 ~~~~~~~~~~~~~~
 
-``make signoff-acl_slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` (``signoff run signoff/acl_slice.toml --record -j 12``) started at 22:01, once the slice's views were written, beside the shift workload's runs and the project's scripts. Its checks up to the drop, as the run printed them::
+The slice's sign-off ran twice on the same build. The first run (``make signoff-acl_slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``, started at 22:01 once the slice's views were written, beside the shift workload's runs and the project's scripts) was ended with its session during its routing check and gave no verdict. The second run, the same command on the unchanged build folder two hours later (every stage stamp still matched, so ``make finish views`` rebuilt nothing), ran alone and ended in 2 h 3 min::
 
-    PASS  crossings    8 of 8 items passed, 224 s
-    PASS  parasitics   3 of 3 items passed, 865 s
-    PASS  electrical   19 of 19 items passed, 866 s
-    PASS  slack        54 of 54 items passed, 867 s
-    PASS  corners      14 of 14 items passed, 870 s
-    PASS  constrained  26 of 26 items passed, 1079 s
-    PASS  clocks       15 of 15 items passed, 1079 s
-    PASS  exceptions   3 of 3 items passed, 1079 s
-    PASS  sdc          29 of 29 items passed, 1081 s
-    PASS  power        3 of 3 items passed, 1141 s
-    PASS  grid         7 of 7 items passed, 1236 s
-    PASS  macros       15 of 15 items passed, 1270 s
+    PASS  crossings    8 of 8 items passed, 256 s
+    PASS  mutants      2 of 2 items passed, 472 s
+    PASS  power        3 of 3 items passed, 715 s
+    PASS  parasitics   3 of 3 items passed, 776 s
+    PASS  electrical   19 of 19 items passed, 776 s
+    PASS  slack        54 of 54 items passed, 777 s
+    PASS  corners      14 of 14 items passed, 780 s
+    PASS  grid         7 of 7 items passed, 1082 s
+    PASS  clocks       15 of 15 items passed, 1121 s
+    PASS  constrained  26 of 26 items passed, 1121 s
+    PASS  exceptions   3 of 3 items passed, 1121 s
+    PASS  sdc          29 of 29 items passed, 1121 s
+    PASS  macros       15 of 15 items passed, 1156 s
+    PASS  lvs          7 of 7 items passed, 2479 s
+    PASS  ir           2 of 2 items passed, 3236 s
+    PASS  drc          3 of 3 items passed, 3619 s
+            note: the deck ran on 1186 of the die's 5929 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 7405 s
+    SIGNOFF PASS acl_slice-func: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The routing check's items read "0 of 13683 signal nets open", "0 violations" and "0 shorts". The check reads the routed nets back into the final database and runs the router's rule check on vertical strips of several widths, and it judges a strip's markers against the strips of the other widths. Its strip reports (``routing/tile*.rpt``) held markers in four strips, none of which stood:
+
+=================== ========== ==========================================================================
+Strip               Markers    Nets, layer
+=================== ========== ==========================================================================
+17 um, 303 to 351   4          ``net5490``, M2, spacing and end-of-line keep-out at (331.26, 666.85)
+17 um, 425 to 445   10         ``_00239_`` M3 at (428.90, 538.01), ``_00540_`` M2 at (439.69, 513.88)
+21 um, 7th and 8th  5          ``_06440_``, ``net4320``, ``net4573``, M3 min width at x = 432.8 to 447.1
+=================== ========== ==========================================================================
+
+The strip of the notch's vertical inner edge and the key pins (506 to 560 um), where rebuild-4's three M4 spacing violations at ``key_data[11]`` and ``key_data[67]`` stood at every width, has none at any width.
+
+The run wrote its figures to ``runs/signoff.csv``, which changed from rebuild-4's in the slice's slack and area rows alone:
+
+======================== ============ ============
+Figure                   rebuild-4    rebuild-5
+======================== ============ ============
+``setup_slack_ns``       0.005295     0.005115
+``hold_slack_ns``        0.000798     0.001332
+``cell_area_um2``        1856.4       1856.49
+``wire_length_um``       381997       381940
+``power_mw``             336.221      336.219
+======================== ============ ============
 
 Worst slack of each mode and corner, from the ``worst`` lines of the run's ``timing/MODE/CORNER/sta.tsv``, in ps:
 
@@ -84,42 +115,20 @@ capture     +145.9        +1.3          +16.2
 
 The func setup path ends at an SRAM pin (``u_enc_sport.engine[1].u_engine.node[1]`` into ``addr_in[7]`` of its SRAM, ``-0.0550 library setup time`` in ``timing/func/SS/setup.rpt``; estimate). The worst hold at FF, in every mode, is ``u_broadcast.repeater_data_q[86]`` into ``u_broadcast.repeater_valid_q[3]``, the path that the ECO buffered, as in rebuild-4; at SS it is ``u_merge.valid_q[2]`` into ``u_merge.gen_capture[0].captured_data_q[12]``. The path from ``scan_in[32]`` into ``u_merge.gen_capture[0].captured_index_q[0]`` reads +32.6 ps at SS and +17.9 ps at FF in func (rebuild-4: +0.8 and +1.0 ps).
 
-The scan enable's port path, with OpenSTA in OpenROAD on the sign-off run's inputs for each mode and corner (the final database, the run's ``parasitics/SS.spef`` or ``FF.spef``, the Liberty files and the constraints that its ``timing/MODE/CORNER/sta.tcl`` lists, with propagated clocks), ``report_checks -from scan_en``, endpoint ``u_scan_enable_sample.scan_enable_sample_q/D``::
+The scan enable's port path is one of the endpoint slacks that sign-off's timing writes to ``timing/MODE/CORNER/sta.tsv``. Its lines in shift (capture gives the same figures), and the port's line, which shows no case value in the test modes and a held one in func::
 
-    shift    SS  setup +4332.7 ps   hold +96.4 ps (library hold 18.1 ps)
-    shift    FF  setup +4498.8 ps   hold +22.1 ps (library hold 11.2 ps)
-    capture  SS  setup +4332.7 ps   hold +96.4 ps
-    capture  FF  setup +4498.8 ps   hold +22.1 ps
-    func     SS and FF: no paths found (scan_en is held low in func)
+    shift/SS  slack  max  setup  0  4.332724  u_scan_enable_sample.scan_enable_sample_q$_DFF_P_/D  scan_en
+    shift/SS  slack  min  hold   0  0.096448  u_scan_enable_sample.scan_enable_sample_q$_DFF_P_/D  scan_en
+    shift/FF  slack  max  setup  0  4.498756  u_scan_enable_sample.scan_enable_sample_q$_DFF_P_/D  scan_en
+    shift/FF  slack  min  hold   0  0.022145  u_scan_enable_sample.scan_enable_sample_q$_DFF_P_/D  scan_en
+    shift/SS  port   scan_en  input  0  0  0  buffer hold8942/A
+    func/SS   port   scan_en  input  0  1  0  buffer hold8942/A
 
-An SRAM hold path at FF in func reads ``55.0 library hold time`` the same way (``u_enc_sport.engine[1].u_engine.node[7]`` into ``addr_in[7]`` of its SRAM, +86.6 ps), and the setup check at that pin ``-55.0 library setup time``.
+In func the tables hold no slack from ``scan_en``, which is low there. The same figures came from OpenSTA in OpenROAD on the first run's inputs (``report_checks -from scan_en`` with the run's final database, SPEF, Liberty files and constraints, ``library hold`` 18.1 ps at SS and 11.2 ps at FF). In the bank's sign-off run of this rebuild, ``scan_en`` into ``scan_enable_sample`` is timed in every mode: hold +52.0 ps at SS and +22.3 ps at FF, setup +307.4 ps at SS in shift and capture and +248.4 ps in func.
 
-The run's later checks, as it printed them::
+An SRAM hold path at FF in func reads ``55.0 library hold time`` with OpenSTA on the first run's inputs (``u_enc_sport.engine[1].u_engine.node[7]`` into ``addr_in[7]`` of its SRAM, +86.6 ps), and the setup check at that pin ``-55.0 library setup time``.
 
-    PASS  ir           2 of 2 items passed, 2885 s
-    PASS  lvs          7 of 7 items passed, 3243 s
-    PASS  drc          3 of 3 items passed, 4000 s
-            note: the deck ran on 1186 of the die's 5929 windows; --seed draws others
-
-The drop at the functional workload is 0.899% (VDD, 6.29 mV) and 0.845% (VSS), from ``ir/VDD.voltage.csv`` and ``VSS.voltage.csv`` of the run, as in rebuild-4 (estimates). ``make signoff-acl_slice-shift SIGNOFF_JOBS=2`` gave 0.288% (VDD) and 0.232% (VSS) and 13.94 mW at the shift workload (estimates).
-
-The routing check reads the routed nets back into the final database and runs the router's rule check (``drt::check_drc``) on vertical strips, one strip at a time, for strips of several widths. When this record was made (23:28) it had run the 16 strips of its first width, 17 um, from its ``routing/tile17*.log`` and ``.rpt`` files:
-
-=================== ========
-Strip, x in um      Markers
-=================== ========
-0 to 303.4          0 (3 strips)
-303.4 to 351.1      4: ``net5490``, M2, Metal Spacing and end-of-line keep-out at (331.26, 666.85)
-351.1 to 425.3      0 (3 strips)
-425.3 to 445.0      10: ``_00239_``, M3, at (428.90, 538.01), and ``_00540_``, M2, at (439.69, 513.88), Metal Spacing, end-of-line spacing and keep-out
-445.0 to 506.0      0 (2 strips)
-506.0 to 560.3      0: the strip of the notch's vertical inner edge and the key pins
-560.3 to the edge   0 (4 strips)
-=================== ========
-
-rebuild-4's three M4 spacing violations at ``key_data[11]`` and ``key_data[67]`` stood in the strip of the key pins at both of the widths it had reached; here that strip has none. The markers of single strips are judged by the check against its strips of the other widths, as in rebuild-4, whose single-strip markers on M2 and M3 did not stand. At 23:35 the strips of 21 um had reached x = 375.6 um, and their first five gave no marker, the strip from 303.4 to 351.1 um with ``net5490`` among them.
-
-The session ended its runs before the routing check, the checks after it and the ``--record`` step had ended, so this run gives no verdict and wrote no figures: the slice's rows of ``runs/signoff.csv`` are still rebuild-4's. The sign-off run took 2 h 2 min to the end of its routing check in rebuild-4 at 8 jobs; here its other checks had ended after 67 minutes at 12 jobs.
+The drop at the functional workload is 0.899% (VDD, 6.29 mV) and 0.845% (VSS), as in rebuild-4 (estimates). ``make signoff-acl_slice-shift SIGNOFF_JOBS=2`` gave 0.288% (VDD) and 0.232% (VSS) and 13.94 mW at the shift workload (estimates).
 
 Project scripts
 ~~~~~~~~~~~~~~~
@@ -147,8 +156,14 @@ The flat timing passed in every mode and corner::
 
     PASS  drop at 1.25 times workload power: 0.49% (acl_slice-shift 0.29% + acl_bank-shift 0.11%, limit 3.0%)
 
-``make signoff-ir_total-func`` reads the slice run's ``report.json``, which the run had not written, and was not run.
+``make signoff-ir_total-func``, which reads the slice run's ``report.json``, passed after the second run::
+
+    PASS  drop at 1.25 times workload power: 1.46% (acl_slice-func 0.90% + acl_bank-func 0.27%, limit 3.0%)
+
+``make signoff-flat_timing`` ran again on the second run's parasitics and printed the table above line for line.
+
+With these, every step of ``make signoff`` has passed on this build: the four sign-off runs and the eleven scripts, which leave their ``.pass`` files in ``build/signoff/own``.
 
 The picture ``runs/acl_slice_final.png`` is ``make picture LEVEL=acl_slice`` on this run's ECO database.
 
-``.ci/run`` passed 7 of 7 on clean clones of 3f340c3 (374 s, beside the bank's routing) and 7c4f5ba, this record's first commit (357 s, beside the routing check), with an empty HOME.
+``.ci/run`` passed 7 of 7 on clean clones of 3f340c3 (374 s, beside the bank's routing) and 7c4f5ba, this record's first commit (357 s, beside the routing check), with an empty HOME, and on 6b3a9a5 (381 s).

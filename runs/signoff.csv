@@ -24,17 +24,17 @@ acl_slice-func,bench_shift_from_ns,18970.3
 acl_slice-func,bench_shift_to_ns,20470.3
 acl_slice-func,bench_stream_from_ns,18733
 acl_slice-func,bench_stream_to_ns,22464.1
-acl_slice-func,cell_area_um2,1856.4
+acl_slice-func,cell_area_um2,1856.49
 acl_slice-func,core_area_um2,578087
 acl_slice-func,die_area_um2,579730
 acl_slice-func,excepted_endpoints,6
 acl_slice-func,exceptions,10
-acl_slice-func,hold_slack_ns,0.000798
+acl_slice-func,hold_slack_ns,0.001332
 acl_slice-func,max_delays_ns,0.941
 acl_slice-func,period_ns,0.941
-acl_slice-func,power_mw,336.221
-acl_slice-func,setup_slack_ns,0.005295
+acl_slice-func,power_mw,336.219
+acl_slice-func,setup_slack_ns,0.005115
 acl_slice-func,synth_cells,7634
 acl_slice-func,timed_endpoints,18489
-acl_slice-func,wire_length_um,381997
+acl_slice-func,wire_length_um,381940
 acl_slice-shift,power_mw,13.9391

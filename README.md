@@ -8,11 +8,11 @@ The routed slice of rebuild-5 before fill, an L in a square of 761.4 um: the fou
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s), 80c58e0 (about 340 s, beside rebuild-4's last scripts) 3f340c3 (374 s, beside rebuild-5's bank flow) and 7c4f5ba (357 s, beside rebuild-5's routing check), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s), 80c58e0 (about 340 s, beside rebuild-4's last scripts) 3f340c3 (374 s, beside rebuild-5's bank flow), 7c4f5ba (357 s, beside rebuild-5's routing check) and 6b3a9a5 (381 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
 
-The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-4 (`runs/rebuild-4.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, on those constraints. rebuild-5 (`runs/rebuild-5.rst`) built both levels again from an empty build folder at 3f340c3, whose slice route keeps M5 and M4 off the die's edges beside the M2 and M3 strips and whose slice ECO holds the input ports in hold against an earlier flat reference, and ran the targets of `make signoff` one by one; the table gives its figures. Every figure measured before rebuild-3 was checked against 50 ps and without that path.
+The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-4 (`runs/rebuild-4.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, on those constraints. rebuild-5 (`runs/rebuild-5.rst`) built both levels again from an empty build folder at 3f340c3, whose slice route keeps M5 and M4 off the die's edges beside the M2 and M3 strips and whose slice ECO holds the input ports in hold against an earlier flat reference, and ran the targets of `make signoff` one by one, the slice's sign-off twice on the same build, since its first run was stopped before its end; the table gives its figures. Every figure measured before rebuild-3 was checked against 50 ps and without that path.
 
-The bank's figures come from rebuild-5's `signoff run signoff/acl_bank.toml --record`, which gave SIGNOFF PASS with 27 checks and every figure of rebuild-3 and rebuild-4 again, and from the project's scripts on the same database. `runs/signoff.csv` holds the bank's figures of rebuild-5's `--record` run, equal to rebuild-4's, and the slice's of rebuild-4's run, which failed its routing check alone: rebuild-5's slice run had not ended when this record was made, and a run writes its figures at its end.
+The bank's figures come from rebuild-5's `signoff run signoff/acl_bank.toml --record`, which gave SIGNOFF PASS with 27 checks and every figure of rebuild-3 and rebuild-4 again, and the slice's from its `signoff run signoff/acl_slice.toml --record`, which gave SIGNOFF PASS with 29 checks, and from the project's scripts on the same databases. `runs/signoff.csv` holds the figures of both `--record` runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,34 +34,33 @@ The bank's figures come from rebuild-5's `signoff run signoff/acl_bank.toml --re
 | Bank cells | about 21,000 | 17,088 synthesized, 24,270 final | rebuild-5, sign-off |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 27/30, 17/20 (slice); 29/30, 19/20 (bank) | `make check`; rebuild-5, bank sign-off |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | `make check` |
-| Slice sign-off | SIGNOFF PASS | not reached: rebuild-5's run passed its first 26 checks, and its routing check had not ended when this record was made (see Status) | rebuild-5, sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rebuild-5, sign-off (second run on the build) |
 | Slice crossings | pass | pass: no scan chain ends on a synchronizer's first stage | rebuild-5, sign-off |
 | Slice setup, SS | not negative | +5.1 ps in func (at an SRAM pin, estimate); +145.9 ps in shift and capture | rebuild-5, sign-off slack check |
 | Slice hold, every mode, FF and SS | not negative | +1.3 ps at FF and +16.2 ps at SS in every mode | rebuild-5, sign-off slack check |
-| Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | hold +22.1 ps at FF, +96.4 ps at SS; setup +4,332.7 ps at SS | rebuild-5, OpenSTA on sign-off's inputs |
+| Slice `scan_en` to `u_scan_enable_sample`, shift and capture | not negative | hold +22.1 ps at FF, +96.4 ps at SS; setup +4,332.7 ps at SS, +4,498.8 ps at FF | rebuild-5, sign-off's endpoint table |
 | Slice floorplan: L, channels, SRAM columns, pin sides; wiring over banks | as specified | every item met; channels 7.7 and 11.1 um; none over banks besides 756 shapes of pin access | rebuild-5, project script |
 | Slice DRC, LVS | clean | DRC clean on the 1,186 of 5,929 windows that the deck draws; LVS clean | rebuild-5, sign-off |
-| Slice routing check | clean | not ended at this record: the strips of the first width gave no marker at the key pins (rebuild-4's three are gone) and 14 markers on M2 and M3 in two strips, which the strips of the other widths judge; the router and the ECO's router left 0 violations | rebuild-5, sign-off (part run); flow |
+| Slice routing check | clean | clean: 0 violations, 0 shorts, 0 of 13,683 nets open; no marker at the key pins at any strip width (rebuild-4 had three) | rebuild-5, sign-off |
 | Slice static drop, functional / shift workload | 1.8% | 0.899% / 0.288% (estimates) | rebuild-5, sign-off |
 | Drop of both levels at 1.25 times workload power, shift | 3% | 0.49% (estimate) | rebuild-5, project script |
-| Drop of both levels at 1.25 times workload power, functional | 3% | 1.46% (estimate) in rebuild-4; not run on rebuild-5, whose slice run had not written its report (its drop, 0.899%, equals rebuild-4's) | rebuild-4, project script |
+| Drop of both levels at 1.25 times workload power, functional | 3% | 1.46% (estimate) | rebuild-5, project script |
 | Flat timing, both netlists with their SPEFs | not negative | met in every mode and corner: func setup +5.1 ps at SS (at an SRAM pin), hold +15.9 ps at SS and +1.3 ps at FF; `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, rebuild-4's miss, now has a hold buffer | rebuild-5, project script |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views. The bank is signed off on the current constraints (rebuild-5, as in rebuild-4). The flat timing passes in every mode and corner on rebuild-5's slice and bank (func setup +5.1 ps at SS, hold +1.3 ps at FF): the input port allowance of the slice's ECO stage put a hold buffer on rebuild-4's miss, `scan_in[32]` into `u_merge.gen_capture[0].captured_index_q[0]`, which sign-off now reads at +32.6 ps at SS and +17.9 ps at FF.
+Closed: the specification and interface, the reference model, the full RTL (frozen at commit 0af9d8b, with one change since, listed in the specification), the testbench (twelve runs, all passing at both levels), mutants and coverage at both levels and in CI, the encoder write-queue proofs (sby), constraints for both levels in all three modes, and both levels from RTL to GDS through `make` with their views.
+
+The design at 3f340c3 is signed off on the current constraints. rebuild-5 (`runs/rebuild-5.rst`) built both levels from an empty build folder at that commit, and every step of `make signoff` passed on that build: SIGNOFF PASS for the bank (27 checks) and the slice (29 checks), both workloads' drop and power runs, and the eleven project scripts, the flat timing among them (func setup +5.1 ps at SS, hold +1.3 ps at FF). Its SRAM timing and power rest on the macros' typical-only views and are estimates. The steps were run target by target rather than as one `make signoff`, and the slice's sign-off ran twice on the unchanged build, since the first run was stopped during its routing check. The slice's routing check is clean, with no marker at the key pins, where rebuild-4 had three. Sign-off times `scan_en` into `u_scan_enable_sample` in shift and capture at SS and FF, and its endpoint table gives hold +22.1 ps at FF and +96.4 ps at SS.
 
 Open:
-- The slice's sign-off. rebuild-5's slice run (`runs/rebuild-5.rst`) passed every check that ended before this record: crossings, slack (setup +5.1 ps at SS, hold +1.3 ps at FF), LVS, DRC, the drop and 21 more. Its routing check, the one that failed in rebuild-4, checks the routed nets in strips one after another, and had run the 16 strips of its first width (17 um) when the record was made. They gave no marker at the key pins, where rebuild-4 had its three, and 14 markers on M2 and M3 in two strips of the top's logic (`net5490` at x = 331.3 um; `_00239_` and `_00540_` near x = 429 to 440 um), which the check judges against its strips of the other widths, as it did the single-strip markers of rebuild-4 that did not stand; the first five strips of 21 um, to x = 375.6 um, gave none, `net5490`'s strip among them. The route stage's detailed router and the ECO's left no violation with the edge keep-outs. The run was stopped with the session, before its routing check, its last checks and its `--record` had ended, so the slice has no verdict on the current constraints and is not signed off; the next step is the slice's sign-off run on this build (2 h 2 min in rebuild-4, most of it the routing check), or `make signoff` from a clean checkout (rebuild-5's stages and the runs that ended took about 5 h 30 min).
-- The drop of both levels at 1.25 times the functional workload's power was not run on rebuild-5, since it reads the slice run's report; the slice's drop equals rebuild-4's, whose sum was 1.46%.
-- The slice's `scan_en` path is not among the five worst paths that sign-off's reports list, so its slack comes from OpenSTA on the sign-off run's inputs.
-- `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes.
+- `doc/integration.rst` describes release 1.0 (rebuild-2), whose constraints held the SRAM checks to 50 ps and did not time `scan_en` in the test modes. No release or hand-off has been made from rebuild-5.
 
 The ECO stage on the routed database (`flow/eco.tcl`) balances the banks' phases on extraction and inserts hold buffers with an incremental route. It extracts the parasitics in a separate OpenROAD run and swaps threshold-voltage flavors for the hold, setup and slew misses it finds, and on the slice it also times shift and capture at SS and FF, each in a separate run. It holds the slice's input port paths at SS to the setup margin plus the amount by which the banks' registers trail the top's reference pin, the count that the flat run makes (`flow/acl_slice/eco.tcl`). In hold it gives the top's registers that capture an input port 5.0 ps more uncertainty in its test-mode swaps and its choice of hold buffers, so that those paths hold against a flat reference that arrives up to 2.9 ps earlier than the top's. The slice's route stage keeps M2 and M3 out of 0.2 um strips along every die edge, M5 out of 0.1 um along the vertical edges and M4 along the horizontal ones, so that no via lands a wire end closer to the edge than the router's spacing (`flow/acl_slice/route.tcl`). Its scripts and the route stage's all run in every build; no earlier ECO or metal change stands outside the flow. The project's scripts for scan shift, four-state simulation, flat timing, the targets that sign-off does not measure, and the drop at 1.25 times workload power are written and were seen to fail on bad inputs.
 
 ## Releases
 
-Release 1.0 is commit d554322, made from rebuild-2 (`runs/rebuild-2.rst`), whose `make signoff` built both levels from an empty build folder. Both levels give SIGNOFF PASS with the release bars: the bank in 28 checks and the slice in 30, and each record check finds every figure of `runs/signoff.csv` again (20 of 20 and 21 of 21). The design is not signed off, because the flat timing misses one path by -4.1 ps of setup at SS in func (`key_data[114]` to `u_ingress.discarded_q`, see Status), which sign-off reads at +12.2 ps. Every other one of the project's scripts passes. Its hand-off is what `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote at d554322: 154 files with their manifest, the slice's abstract cut to its L among them. The SRAM figures are estimates, since the macros have typical views alone. Its constraints held every SRAM setup and hold check to the library's 50 ps and did not time `scan_en` into `u_scan_enable_sample` in shift and capture, which the current constraints do (250f6d4).
+Release 1.0 is commit d554322, made from rebuild-2 (`runs/rebuild-2.rst`), whose `make signoff` built both levels from an empty build folder. Both levels give SIGNOFF PASS with the release bars: the bank in 28 checks and the slice in 30, and each record check finds every figure of `runs/signoff.csv` again (20 of 20 and 21 of 21). That design was not signed off, because its flat timing misses one path by -4.1 ps of setup at SS in func (`key_data[114]` to `u_ingress.discarded_q`, `doc/integration.rst`), which sign-off reads at +12.2 ps. Every other one of the project's scripts passes. Its hand-off is what `make handoff RUN_acl_bank=rebuild-2 RUN_acl_slice=rebuild-2` wrote at d554322: 154 files with their manifest, the slice's abstract cut to its L among them. The SRAM figures are estimates, since the macros have typical views alone. Its constraints held every SRAM setup and hold check to the library's 50 ps and did not time `scan_en` into `u_scan_enable_sample` in shift and capture, which the current constraints do (250f6d4).
 
 ## Use
 
