@@ -166,4 +166,4 @@ With these, every step of ``make signoff`` has passed on this build: the four si
 
 The picture ``runs/acl_slice_final.png`` is ``make picture LEVEL=acl_slice`` on this run's ECO database.
 
-``.ci/run`` passed 7 of 7 on clean clones of 3f340c3 (374 s, beside the bank's routing) and 7c4f5ba, this record's first commit (357 s, beside the routing check), with an empty HOME, and on 6b3a9a5 (381 s).
+``.ci/run`` passed 7 of 7 on clean clones of 3f340c3 (374 s, beside the bank's routing) and 7c4f5ba, this record's first commit (357 s, beside the routing check), with an empty HOME, on 6b3a9a5 (381 s), and on 9866e6d, the commit after the second sign-off run's record, with only the system's directories on PATH (349 s).

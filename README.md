@@ -8,7 +8,7 @@ The routed slice of rebuild-5 before fill, an L in a square of 761.4 um: the fou
 
 ## Targets and results
 
-Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s), 80c58e0 (about 340 s, beside rebuild-4's last scripts) 3f340c3 (374 s, beside rebuild-5's bank flow), 7c4f5ba (357 s, beside rebuild-5's routing check) and 6b3a9a5 (381 s), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
+Each figure names the run that made it (see `runs/index.rst`). SRAM timing and power, and the drop that follows from them, rest on typical-only views and are estimates. `make check` passed 7 of 7 through `.ci/run` with an empty HOME on clean clones of 913a339 (359 s), 53a69df (343 s), c51a50d, 96d69b8 (754 s), c902447 (712 s), 059768a (728 s), 0ab108e (738 s), 73033a7 (597 s), 7d7671a (620 s), 0f8e738 (549 s), 8cae5a9 (795 s), 7a224ea and dcb2d28 (422 s), 0da02ba (397 s), 80c58e0 (about 340 s, beside rebuild-4's last scripts) 3f340c3 (374 s, beside rebuild-5's bank flow), 7c4f5ba (357 s, beside rebuild-5's routing check), 6b3a9a5 (381 s) and 9866e6d (349 s, with the system's own python first on PATH), those from 96d69b8 on, apart from 7d7671a, beside flow runs.
 
 The constraints of both levels changed at 250f6d4: the SRAMs' setup and hold times take the 10% derate of their typical-only views (55 ps in place of the library's 50 ps), and `scan_en` is free in shift and capture, so that its port budget times its path into `u_scan_enable_sample`. rebuild-4 (`runs/rebuild-4.rst`) was `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 38ad79f with an empty build folder, on those constraints. rebuild-5 (`runs/rebuild-5.rst`) built both levels again from an empty build folder at 3f340c3, whose slice route keeps M5 and M4 off the die's edges beside the M2 and M3 strips and whose slice ECO holds the input ports in hold against an earlier flat reference, and ran the targets of `make signoff` one by one, the slice's sign-off twice on the same build, since its first run was stopped before its end; the table gives its figures. Every figure measured before rebuild-3 was checked against 50 ps and without that path.
 
